@@ -2,11 +2,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 set block [ord::get_db_block]
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(TFU_SDC)
-set_propagated_clock [all_clocks]
 source $::env(TFU_FLOW)/final_report.tcl
+
+# The flow's own stages bar these cells, but this session is no stage of the
+# flow. Without the list the repair put an HB4xp67 on a fill input, 74 ps at
+# the fast corner and 183 ps at the slow one, and the port missed setup by
+# 67 ps (run 012).
+set_dont_use $::env(DONT_USE_CELLS)
 
 # EXTRACTED PARASITICS
 # The SPEF is read for each corner, so that the fast corner's hold is timed
@@ -18,6 +20,20 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# CONSTRAINTS
+# The constraints choose the register nearest the mean clock arrival as the
+# ports' reference when they are read, so they are read on the extracted
+# wires, as sign-off reads them.
+set ::clock_tree_built 1
+read_sdc $::env(TFU_SDC)
+set_propagated_clock [all_clocks]
+
+# Routing the block again after the repair took 10 ps of hold from a bank
+# address path (run 011), where the other endpoints lost under 2 ps. The
+# banks' clock pins carry that much more hold uncertainty in this session.
+set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x32" *] -filter "name == clk"]
+set_clock_uncertainty -hold [expr {8 + $::env(TFU_ECO_BANK_HOLD_MARGIN)}] $bank_clock_pins
 
 proc report_slack {label} {
   puts "$label:"
@@ -103,6 +119,7 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # RESULT
+set spef $::env(RESULTS_DIR)/6_0_eco.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner $::env(CORNERS) {

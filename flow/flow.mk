@@ -59,15 +59,15 @@ flow-early: flow-place
 
 # ECO
 # The routed database of the base variant is repaired against its own
-# extraction, to zero setup slack and to a hold margin of 12 ps. The chip
+# extraction, to zero setup slack and to a hold margin of 14 ps. The chip
 # times 48 copies of the block, and hold inside a block reads 4 to 6 ps worse
 # in the chip's flat timing than alone, so the block is to keep 6 ps at
-# sign-off. Routing the block again after the repair took up to 10 ps of
-# hold from a bank address path (run 011), and a 20 ps margin put the fill
-# inputs 67 ps over their setup budget (run 012). When
-# a cell changes, the block is routed again on the flow's global route. The
-# result is the eco variant's 6_1_fill.odb, from which the flow's final step
-# writes the final database, SPEF, netlist and GDS.
+# sign-off. Routing the block again after the repair took under 2 ps of hold
+# from most endpoints but up to 10 ps from the bank inputs (runs 011 and 012),
+# so the banks get 10 ps more. When a cell changes, the block is routed again
+# on the flow's global route. The result is the eco variant's 6_1_fill.odb,
+# from which the flow's final step writes the final database, SPEF, netlist
+# and GDS.
 .PHONY: flow-eco
 TFU_ECO_ORFS = taskset -c $(TFU_CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TFU_ROOT)/flow/config.mk WORK_HOME=$(TFU_WORK) FLOW_VARIANT=eco NUM_CORES=8
@@ -79,7 +79,7 @@ $(TFU_FINAL)/6_1_fill.odb: $(TFU_RESULTS)/6_1_fill.odb $(TFU_RESULTS)/route.guid
 	mkdir -p $(TFU_FINAL)
 	cp $(TFU_RESULTS)/6_1_fill.odb $(TFU_FINAL)/6_0_start.odb
 	cp $(TFU_RESULTS)/6_1_fill.sdc $(TFU_FINAL)/6_0_start.sdc
-	$(TFU_ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco TFU_ECO_HOLD_MARGIN=12 \
+	$(TFU_ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco TFU_ECO_HOLD_MARGIN=14 TFU_ECO_BANK_HOLD_MARGIN=10 \
 	  TFU_ECO_GUIDES=$(TFU_RESULTS)/route.guide
 	cp $(TFU_FINAL)/6_0_start.sdc $(TFU_FINAL)/6_1_fill.sdc
 

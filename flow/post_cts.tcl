@@ -297,11 +297,14 @@ detailed_placement
 global_connect
 
 # TIMING AFTER THE TREE
-# Port budgets count from the registers' mean clock arrival, which exists only
-# once the tree is built, so the constraints are read again before repair.
+# Port budgets count from the register nearest the mean clock arrival, which
+# exists only once the tree is built, so the constraints are read again before
+# repair. The register is chosen when they are read, so the wires are
+# estimated first. Read on the bare netlist, the choice was 22 ps early at the
+# fast corner, and every input got that much hold delay too many.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TFU_SDC)
-estimate_parasitics -placement
 
 repair_timing_helper -setup
 repair_timing_helper -hold
