@@ -210,12 +210,14 @@ testbench.
        copies of the block flat, where hold inside a block reads 4 to 6 ps
        worse than the block alone, so a miss at the chip was likely.
      - serious
-     - The scripted ECO stage repairs hold to a margin against its own
-       extraction, so that the block keeps at least 6 ps at sign-off in every
-       mode and corner. At 12 ps, routing the block again took up to 10 ps
-       back (run 011); at 20 ps the fill inputs missed setup (run 012). Open.
-     - sign-off hold at SS, TT and FF in both modes (runs 010 to 012; not
-       yet met at FF together with setup)
+     - The scripted ECO stage repairs hold against its own extraction to
+       14 ps, and to 24 ps at the bank inputs, whose hold suffered most when
+       the block was routed again (run 011). It uses the flow's list of
+       barred cells, without which it put a delay cell on a fill input that
+       broke setup (run 012), and reads the port budgets on the extracted
+       wires as sign-off does (run 013).
+     - sign-off hold of +29.6, +18.4 and +9.6 ps at SS, TT and FF in both
+       modes with setup at +8.4 ps (run 014)
 
 The outline arithmetic, the bank block and the strips within it, the pin
 counts against each edge's track pitch, the banks' pin side in R0 and MY, the

@@ -143,3 +143,23 @@ last recorded sign-off, written by ``signoff run --record``, and
      - 0
      - -
      - :doc:`012-leaf-buffers-hold-margin`
+   * - 013
+     - 6ee6021
+     - ECO alone on run 012's route, sign-off slack and clocks only
+     - +1.5
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - -
+     - :doc:`013-eco-dont-use-reference`
+   * - 014
+     - 6ee6021
+     - GDS, full sign-off, SIGNOFF PASS
+     - +8.4
+     - 0.0
+     - +9.6
+     - 0
+     - 0
+     - 4,876
+     - :doc:`014-clean-signoff-pass`

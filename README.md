@@ -12,27 +12,19 @@ at 2 ns.
 
 ![Final layout by unit](runs/layout.png)
 
-The picture is the final layout of run 011, drawn by `make
+The picture is the final layout of run 014, drawn by `make
 layout-picture`: the standard cells coloured by unit, the clock tree and
 repair buffers in light grey, and the eight banks outlined at the east edge,
 with the through-bus strips above and below them. Fill, taps, supply and
 routing are not drawn.
 
-**Status: not signed off.** The outline was made 3:2 at the die, the block
-boundary in the LEF, and the clock tree and the ECO stage were reworked
-around it. The last clean rebuild, run 011 on commit 89c6edb, passed 27 of
-29 sign-off checks. It failed on the clock-pin slew at TT (70.5 ps on six
-pins of one gated leaf, against 60 ps), and so on the faults check, whose
-clock fault needs a passing clock-tree check; the project's clock-tree check
-failed on global skew at SS (70.7 ps against 70 ps), and hold at FF was
-+2.1 ps against the +6 ps that the block is to keep for the chip. Run 012
-moved the gated leaf buffers to their registers, after which sign-off's
-clock checks and the project's clock-tree check passed at every corner, but
-its 20 ps ECO hold margin broke setup on the fill inputs (-66.7 ps). The
-flow now has the leaf rule and the 12 ps margin of run 011; that
-combination has not been through sign-off. The last signed-off layout, run
-008 on the old outline, is superseded, and `runs/signoff.csv` still holds
-run 007's figures.
+**Status: signed off at the 3:2 die.** Run 014, `make signoff` on a clean
+clone of commit 6ee6021, gave SIGNOFF PASS with all 29 applicable checks
+passing, the die-area goal met and all five planted faults caught, and every
+project check passed. The block keeps at least +9.6 ps of hold at every
+corner in both modes, above the 6 ps that the chip's flat timing needs, with
+setup at +8.4 ps. `signoff/pending` is empty. The hand-off views, their
+check and release 1.0 are still open (see below).
 
 ## RTL freeze
 
@@ -52,37 +44,37 @@ design is neither padded to the estimate nor cut in function.
 
 ## Targets and results
 
-Figures are from the sign-off of run 011 (clean clone of 89c6edb) unless
+Figures are from the sign-off of run 014 (clean clone of 6ee6021) unless
 another run is named. `func` timing is with 5% OCV, 28 ps of setup and 8 ps
 of hold uncertainty on `clk`. Paths through the banks, the power and the IR
 drop rest on the banks' typical-only model and are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, single-level | 2.0 clocks per sample at most | 2.0 | 011, bench workload | met |
-| Throughput, blended | 4.0 clocks per sample at most | 4.0 | 011, bench workload | met |
-| Latency, single-level | 16 cycles at most | 13 | 011, bench workload | met |
-| Latency, blended | 20 cycles at most | 15 | 011, bench workload | met |
-| Through-bus latency | exactly 2 cycles | 2 | 011, bench workload | met |
-| Compute clock, setup at SS | 943 ps, slack not negative | +8.6 ps (`func`, a bank read path, estimate) | 011 | met |
-| Hold | not negative at SS, TT and FF; the block keeps +6 ps for the chip | +20.4, +15.3 and +2.1 ps, both modes (011); +39.0, +25.9 and +10.0 ps with setup missed (012) | 011, 012 | +6 ps not met together with setup |
-| Fabric clock | 2 ns, asynchronous to `clk` | timed in both modes, crossings bounded | 011 | met |
-| Scan shift | 10 ns in its own mode | `shift` timed at all corners; shift simulation through all 17 chains passes | 011 | met |
-| Port budgets | request and result 40%, fill 50%, through-bus 55%, AHB 45% | all ports within budget, counted from the mean clock arrival | 011 | met |
-| Port-register skew (sign-off) | within 47.15 ps of the mean | 39.5, 34.8 and 31.5 ps at SS, TT and FF | 011 | met |
-| Clock-pin slew at TT (sign-off) | 60 ps at most | 70.5 ps on six pins of one gated leaf (011); 32.6 ps (012) | 011, 012 | met in 012, not yet in a clean sign-off |
-| Global skew (specification) | 70 ps at most | 70.7, 61.6 and 55.8 ps at SS, TT and FF (011); 67.2, 58.3 and 52.5 ps (012) | 011, 012, clock-tree check | met in 012, not yet in a clean sign-off |
-| Mean insertion delay (specification) | 282-338, 200-256 and 154-210 ps | 313.0, 229.9 and 184.0 ps | 011, clock-tree check | met |
-| Starting utilization | 54% | 53.9% (within 0.5 points) | 011, final-layout check | met |
-| Outline | die 3:2, long side horizontal; 13,450 to 13,600 um2 | die 142.560 x 95.040 um (1.500), 13,549 um2 | 011 | met, frozen |
-| Pin sides | bus in north and out south, request, result and AHB west, fill east | as specified | 011, final-layout check | met |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | 011 | met |
-| Static IR drop | 3% per rail, banks at 2.5 mW | 1.99% VDD, 1.65% VSS (estimate) | 011 | met |
-| SLVT share | 35% of cells at most | 13.5% (4,808 of 35,712) | 011, final-layout check | met |
-| DRC, LVS | no error beyond a stock block's | no marker outside the stock rule classes; LVS clean | 011 | met |
-| Cells | planned 72,000, synthesized cells at most 1.5 times that | 29,412 synthesized, 27,432 logic cells without buffers and ties, 35,712 placed | 011 | met |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 011 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is caught by `make gate-rule` | 011 | met |
+| Throughput, single-level | 2.0 clocks per sample at most | 2.0 | 014, bench workload | met |
+| Throughput, blended | 4.0 clocks per sample at most | 4.0 | 014, bench workload | met |
+| Latency, single-level | 16 cycles at most | 13 | 014, bench workload | met |
+| Latency, blended | 20 cycles at most | 15 | 014, bench workload | met |
+| Through-bus latency | exactly 2 cycles | 2 | 014, bench workload | met |
+| Compute clock, setup at SS | 943 ps, slack not negative | +8.4 ps (`func`, a bank read path, estimate) | 014 | met |
+| Hold | not negative at SS, TT and FF; the block keeps +6 ps for the chip | +29.6, +18.4 and +9.6 ps, both modes | 014 | met |
+| Fabric clock | 2 ns, asynchronous to `clk` | timed in both modes, crossings bounded | 014 | met |
+| Scan shift | 10 ns in its own mode | `shift` timed at all corners; shift simulation through all 17 chains passes | 014 | met |
+| Port budgets | request and result 40%, fill 50%, through-bus 55%, AHB 45% | all ports within budget, counted from the mean clock arrival | 014 | met |
+| Port-register skew (sign-off) | within 47.15 ps of the mean | 36.9, 32.0 and 28.5 ps at SS, TT and FF | 014 | met |
+| Clock-pin slew at TT (sign-off) | 60 ps at most | 31.5 ps | 014 | met |
+| Global skew (specification) | 70 ps at most | 69.8, 60.1 and 54.0 ps at SS, TT and FF | 014, clock-tree check | met, 0.2 ps to spare at SS |
+| Mean insertion delay (specification) | 282-338, 200-256 and 154-210 ps | 315.9, 232.3 and 186.0 ps | 014, clock-tree check | met |
+| Starting utilization | 54% | 53.95% (within 0.5 points) | 014, final-layout check | met |
+| Outline | die 3:2, long side horizontal; 13,450 to 13,600 um2 | die 142.560 x 95.040 um (1.500), 13,549 um2 | 014 | met, frozen |
+| Pin sides | bus in north and out south, request, result and AHB west, fill east | as specified | 014, final-layout check | met |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal net above M7, no supply above M9 | 014 | met |
+| Static IR drop | 3% per rail, banks at 2.5 mW | 1.98% VDD, 1.63% VSS (estimate) | 014 | met |
+| SLVT share | 35% of cells at most | 13.5% (4,805 of 35,635) | 014, final-layout check | met |
+| DRC, LVS | no error beyond a stock block's | no marker outside the stock rule classes; LVS clean | 014 | met |
+| Cells | planned 72,000, synthesized cells at most 1.5 times that | 29,412 synthesized, 27,432 logic cells without buffers and ties, 35,635 placed | 014 | met |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 014 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is caught by `make gate-rule` | 014 | met |
 
 ## Running it
 
@@ -182,28 +174,26 @@ Notes on the checks:
 
 ## What is open
 
-- Sign-off at the 3:2 die. The flow as it stands (leaf buffers moved to
-  their registers, ECO hold margin 12 ps) has not been through a clean
-  sign-off. Run 011 showed the rest of sign-off passing with a 12 ps margin,
-  and run 012 showed the clock checks passing with the leaf rule.
-- Hold of +6 ps at every corner together with setup. The fill register's
-  flops are the latest on the tree, so its inputs need the most hold delay;
-  at 12 ps of margin the block kept +2.1 ps at FF (run 011), at 20 ps the
-  fill inputs missed setup by 66.7 ps (run 012). The next step is to clock
-  the fill register earlier and to repair hold in a second ECO round on the
-  routed result.
-- The clock fault of the faults check is judged only once the clean
-  clock-tree check passes, which it did not in run 011.
-- The Liberty views are written without the SDC's derates and with an
-  ideal clock slew at the ports, and each output carries only its late
-  clock-to-output, which the chip would also use for hold. `make
-  check-views` shows these and is not part of `make signoff`.
+- The hand-off views and their check. `make views` collects them, but the
+  Liberty views are written without the SDC's derates and with an ideal
+  clock slew at the ports, and each output carries one late clock-to-output,
+  which the chip would also use for hold. `make check-views` shows these
+  differences and is not part of `make signoff`.
+- The integration notes are not yet brought up to run 014, and release 1.0
+  has not been built.
 - `signoff/pending` is empty, so nothing above is entered as accepted.
 
 ## Known weaknesses
 
-- The setup slack at SS (+8.6 ps in run 011) is on a bank read path, which
+- The setup slack at SS (+8.4 ps in run 014) is on a bank read path, which
   rests on the banks' typical-only model and is an estimate.
+- The global skew at SS is 69.8 ps against the specification's 70 ps bar
+  (run 014). A change to the tree that adds a fraction of a picosecond
+  fails the project's clock-tree check.
+- The ECO stage routes the whole block again after a change. That took up
+  to 6 ps of hold from a scan link and up to 10 ps from a bank input in
+  runs 011 and 013, which the 14 ps margin and the banks' extra 10 ps
+  cover.
 - One mutant survives sign-off's mutant check: lane 3's level-stage
   clock-gate enable stuck at 1. The gate then clocks its registers in every
   cycle, and at `LANES` = 4 no output sees it. Sign-off's benches may not
