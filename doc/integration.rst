@@ -14,8 +14,10 @@ Hand-off views
 --------------
 
 The repository's Makefile builds every view from a clean checkout with
-``make flow-handoff`` (``make signoff`` does the same and then signs off).
-The views go to ``build/flow/handoff/``.
+``make views``, which also writes ``MANIFEST.txt`` with each file's size,
+SHA-256 and the commit it was built from. ``make signoff`` builds the same
+views and then signs the block off. The views go to ``build/flow/handoff/``.
+The figures below are from run 014, the sign-off of commit 6ee6021.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +50,43 @@ The views go to ``build/flow/handoff/``.
 
 Each Liberty view is written in a session that holds only its corner, from
 the SDC without port drivers, so that no arc carries the clock port's
-driver.
+driver. The slews that the drivers give at each input are measured first
+and applied. The delays carry the SDC's 5% OCV (10% on the banks), and the
+clock-to-output tables are measured on the routed block at each load of
+the table, the latest arrival in the SS view and the earliest in the FF
+view. Both views are of the ``func`` mode. Use the SS view for setup and
+the FF view for hold. The SS view's
+clock-to-output is too late for hold, and the FF view's too early for
+setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Checked against
+   * - GDS, SPEF, netlist
+     - sign-off's DRC, LVS, extraction and timing of the same layout (run 014)
+   * - Chain description
+     - the scan shift simulation through every chain of the final netlist
+       (run 014)
+   * - LEF
+     - ``make check-views``: size equal to the die and 3:2, every port a pin
+       on its edge and layer, supply pins on M9, obstructions on M1 to M7
+       over the core
+   * - Liberty
+     - ``make check-views``: every port with its direction, width and
+       related clock; the port slacks of each view in a wrapper against the
+       block's own at that corner, within 1 ps; the FF clock-to-output below
+       the SS one
+
+The Liberty comparison does not pass yet. The wrapper drives ``clk``
+through the SDC's ``BUFx2`` into the view's lumped 12.5 fF pin, while in
+the block the same driver sees the routed port net, so the clock reaches
+the first buffer 2 to 5 ps later through the view. On run 014's layout
+the port groups on ``clk`` differ from the block's own by 1.4 to 5.1 ps,
+and AHB input setup at SS by 1.9 ps. The check is not part of
+``make signoff``.
 
 The banks have only a typical timing view. Timing at SS and FF takes them 10%
 slower, and each figure that rests on them is an estimate.
@@ -67,22 +105,27 @@ fixed at RTL freeze: the die is 142.560 x 95.040 um and the core
    * - Edge
      - Ports
      - Neighbour
-   * - West
+   * - West, M4
      - request, result, AHB, ``clk``, ``hclk``, ``rst_n``, and the test pins at
        the south end
      - the load/store pipe and the fabric
-   * - East
-     - fill, on M6
+   * - East, M6
+     - fill
      - the L1 fill source
-   * - North
+   * - North, M5
      - ``bus_in_*``
      - the cluster that sends the L1 return bus
-   * - South
+   * - South, M5
      - ``bus_out_*``
      - the neighbour that receives it
 
+The LEF obstructs M1 to M7 over the whole core, so the chip routes over
+the block only on M8 and M9, where the block's own supply mesh lies. The
+chip must leave the M9 stripes free for its supply connection.
+
 All ports are timed as driven by ``BUFx2_ASAP7_75t_R`` and loaded with
-10 fF. The budgets are the share of the period left to the outside.
+10 fF. The budgets are the share of the period left to the outside, and
+count from the mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +202,45 @@ Clocks
      - 10 ns
      - the AHB slave, asynchronous to ``clk``
 
+The views assume that each clock arrives at its pin with no source
+latency. The insertion delay from the pin to the registers is inside the
+views' arcs, so the chip's tree balances the pin against its own
+registers by these figures (run 014, mean over the 3,548 registers and 8
+banks on ``clk`` and the 117 registers on ``hclk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion, mean (min to max)
+     - 315.9 ps (286.9 to 356.7)
+     - 232.3 ps
+     - 186.0 ps
+   * - ``clk`` global skew
+     - 69.8 ps
+     - 60.1 ps
+     - 54.0 ps
+   * - ``clk`` port-register skew from the mean (limit 47.15 ps)
+     - 36.9 ps
+     - 32.0 ps
+     - 28.5 ps
+   * - ``hclk`` insertion, mean
+     - 107.9 ps
+     - 79.8 ps
+     - 64.6 ps
+   * - ``hclk`` port-register skew from the mean
+     - 2.7 ps
+     - 2.7 ps
+     - 2.8 ps
+
+The block keeps hold margin for the chip's flat timing, where hold inside a
+block reads a few picoseconds worse than the block alone. In run 014 the
+worst hold slack was +29.6, +18.4 and +9.6 ps at SS, TT and FF in both
+modes, and the worst output hold slack +91.3, +61.2 and +42.1 ps.
+
 Inside, the two clocks meet only in one handshake loop, whose two toggles
 pass through two-flop synchronizers and which qualifies the configuration and
 counter values. No constraint between the two clocks is needed at the chip
@@ -214,8 +296,13 @@ Power
   wide, with a VDD and a VSS stripe every 10.8 um across the core. The
   chip's grid connects to them from above. M8 and M9 carry no signals.
 * The static IR drop inside the block is held to 3% per rail, measured from
-  the M9 pins with each bank at 2.5 mW. The chip's drop to those pins
-  adds to it.
+  the M9 pins with each bank at 2.5 mW. In run 014 it was 1.98% on VDD and
+  1.63% on VSS (estimates, from the banks' typical-only model), so the
+  chip's grid above the M9 pins may drop at most 1.02% on VDD and 1.37% on
+  VSS, since the drops add.
+* Power on the bench's sustained workload is 69.0 mW at TT (run 014). It is
+  an estimate, because the banks' power comes from their typical-only
+  model.
 * Signals use M1 to M7 only.
 
 Scan
@@ -230,7 +317,8 @@ Scan
   synchronizer, which ``test_mode`` bypasses so that ``rst_n`` is controlled
   directly.
 * The banks are not in any chain and have no built-in test in the
-  block.
+  block. The chip's memory test can reach them only through the fill and
+  request ports, as a function would. A memory test for them is open.
 * In ``func``, ``scan_en`` and ``test_mode`` are held at 0.
 
 The chain description (``jalousie_tfu.scan_chains``) is plain text with one
@@ -250,8 +338,7 @@ list, and the scan shift simulation checks both against that netlist.
 Status
 ------
 
-The block is signed off when one build from a clean checkout gives SIGNOFF
-PASS and the project's scripts pass. Each sign-off run and its figures are
-kept in the run records, and each target not yet met stands on the pending
-list with its best figure and cause. Until such a run is recorded, the views
-above come from the best routed database and are not signed off.
+Run 014 signed the block off at these figures: ``make signoff`` on a clean
+checkout of commit 6ee6021 gave SIGNOFF PASS, and the project's own checks
+passed. The Liberty comparison above is open, and release 1.0 has not been
+built.

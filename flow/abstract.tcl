@@ -1,24 +1,242 @@
 # HAND-OFF TIMING VIEW AND ABSTRACT
-# Run once a corner, with CORNERS naming one corner, so that the view holds
-# only that corner's delays. TFU_ABSTRACT drops the port drivers from the
-# SDC, because write_timing_model would count the clock port's driver into
-# every arc.
+# Run twice a corner, with CORNERS naming one corner, so that the view holds
+# only that corner's delays. The run without TFU_ABSTRACT reads the port
+# drivers and records the slews that they give. The run with it writes
+# the view from those slews without the drivers, because
+# write_timing_model would count the clock port's driver into every arc.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
+
+set corner [lindex $::env(CORNERS) 0]
+set base $::env(OBJECTS_DIR)/jalousie_tfu_$corner
+
+if {![info exists ::env(TFU_ABSTRACT)]} {
+  # PORT SLEWS
+  # Without its driver a port's wire gives its loads a slower slew than
+  # sign-off finds, so the loads' slews are recorded with the port's own.
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_sdc $::env(TFU_SDC)
+  set target [open $base.slews.sdc w]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        puts $target [format "set_input_transition -%s -%s %.4f \[get_ports {%s}\]" \
+          $side $edge [get_property $port slew_${side}_$edge] $name]
+        foreach pin $loads {
+          puts $target [format "set_assigned_transition -%s -%s %.4f \[get_pins {%s}\]" \
+            $side $edge [get_property $pin slew_${side}_$edge] [get_full_name $pin]]
+        }
+      }
+    }
+  }
+  close $target
+  puts "Port slews at $corner written to $base.slews.sdc"
+  exit
+}
+
+# CONSTRAINTS
 read_sdc $::env(TFU_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+source $base.slews.sdc
 
 # The source latency is zero at the boundary. The tree's insertion delay is
 # inside the view.
 set_clock_latency -source 0 [all_clocks]
 
-set corner [lindex $::env(CORNERS) 0]
+# CLOCK-TO-OUTPUT BY LOAD
+# write_timing_model gives each output one arc per clock edge, built from
+# the latest arrival at no load and the output driver's own table, without
+# derate or wire. The SS view serves setup and the FF view hold, so each
+# table is measured here instead, at each load of the table's axis, from
+# the latest arrival at SS and the earliest at FF. The reduced parasitics
+# keep the load that they were found with, so the SPEF is read again after
+# each change of load.
+set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+set path_delay [dict get {slow max fast min} $corner]
+set arrivals [dict create]
+foreach load $loads {
+  set_load $load [all_outputs]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  foreach edge {rise fall} {
+    set paths [find_timing_paths -from [all_registers -clock_pins] -${edge}_to [all_outputs] \
+      -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+      set port [get_full_name [get_property $path endpoint]]
+      dict lappend arrivals [list $port $edge] [get_property [lindex [get_property $path points] end] arrival]
+    }
+  }
+}
+
+# The SDF below is written at no output load, as write_timing_model
+# expects.
+set_load 0 [all_outputs]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# DERATES
+# write_timing_model sets the derates aside, so every cell and net delay is
+# derated in an SDF and annotated back, the early delays by the early
+# factor and the late ones by the late factor. The check arcs carry no
+# derate and stay with the delay calculator. The factors are taken from the
+# constraints as OpenSTA holds them.
+write_sdc $base.constraints.sdc
+set source [open $base.constraints.sdc]
+set cell_derates [dict create]
+set net_derates [dict create]
+foreach line [split [string map [list "\\\n" ""] [read $source]] "\n"] {
+  if {![regexp {^set_timing_derate (.*)$} $line -> arguments]} {
+    continue
+  }
+  if {[regexp -- {-(clock|data|rise|fall|cell_check)\M} $arguments]
+      || ![regexp -- {-(early|late) .*?([0-9.]+)(\s|$)} $arguments -> side factor]} {
+    utl::error FLW 785 "the view takes no derate of the form $line"
+  }
+  if {[regexp {get_lib_cells \{[^/\}]*/([^\}]+)\}} $arguments -> cell]} {
+    dict set cell_derates $cell $side $factor
+    continue
+  }
+  if {![string match *-net_delay* $arguments]} {
+    dict set cell_derates * $side $factor
+  }
+  if {![string match *-cell_delay* $arguments]} {
+    dict set net_derates $side $factor
+  }
+}
+close $source
+write_sdf -digits 6 -no_timestamp $base.sdf
+
+proc derate {line factors} {
+  set derated ""
+  while {[regexp -indices {\(([-0-9.]+)::([-0-9.]+)\)} $line triple early late]} {
+    append derated [string range $line 0 [expr {[lindex $triple 0] - 1}]]
+    append derated [format "(%.6f::%.6f)" \
+      [expr {[string range $line {*}$early] * [dict get $factors early]}] \
+      [expr {[string range $line {*}$late] * [dict get $factors late]}]]
+    set line [string range $line [expr {[lindex $triple 1] + 1}] end]
+  }
+  return $derated$line
+}
+
+# The libraries give most gates a plain arc and arcs under conditions
+# between the same pins, and read_sdf matches no condition to them. Each
+# plain IOPATH is written with the smallest early and the largest late
+# delay of its conditions, so that every parallel arc takes the values that
+# sign-off would pick among them.
+proc write_cell {target lines factors} {
+  set paths [dict create]
+  set value {\((?:[-0-9.]+::[-0-9.]+)?\)}
+  foreach line $lines {
+    if {[regexp "^\\s*\\(IOPATH (.*?) ($value.*)\$" $line -> key values]} {
+      set triples [regexp -all -inline $value $values]
+      if {![dict exists $paths $key]} {
+        dict set paths $key $triples
+        continue
+      }
+      set merged {}
+      foreach old [dict get $paths $key] new $triples {
+        if {$old eq "()" || $new eq "()"} {
+          lappend merged [expr {$old eq "()" ? $new : $old}]
+          continue
+        }
+        scan [string map {( "" ) "" :: " "} $old] "%f %f" old_early old_late
+        scan [string map {( "" ) "" :: " "} $new] "%f %f" new_early new_late
+        lappend merged [format "(%s::%s)" [expr {min($old_early, $new_early)}] [expr {max($old_late, $new_late)}]]
+      }
+      dict set paths $key $merged
+    }
+  }
+  foreach line $lines {
+    if {[regexp {^\s*\(COND } $line]} {
+      continue
+    }
+    if {[regexp "^\\s*\\(IOPATH (.*?) ($value.*)\$" $line -> key]} {
+      if {![dict exists $paths $key]} {
+        continue
+      }
+      set line "    (IOPATH $key [join [dict get $paths $key]])"
+      dict unset paths $key
+    }
+    if {[regexp {^\s*\((IOPATH|INTERCONNECT) } $line]} {
+      set line [derate $line [expr {[string match *INTERCONNECT* $line] ? $::net_derates : $factors}]]
+    }
+    puts $target $line
+  }
+}
+
+set source [open $base.sdf]
+set target [open $base.derated.sdf w]
+set cell_lines {}
+set factors $net_derates
+set timing_check 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*\(CELL\s*$} $line]} {
+    write_cell $target $cell_lines $factors
+    set cell_lines {}
+  }
+  if {[regexp {\(CELLTYPE "([^"]+)"\)} $line -> cell_type]} {
+    set factors [dict get $cell_derates [expr {[dict exists $cell_derates $cell_type] ? $cell_type : "*"}]]
+  }
+  if {[regexp {^\s*\(TIMINGCHECK\s*$} $line]} {
+    set timing_check 1
+  }
+  if {!$timing_check} {
+    lappend cell_lines $line
+  } elseif {[regexp {^\s*\)\s*$} $line]} {
+    set timing_check 0
+  }
+}
+write_cell $target $cell_lines $factors
+close $source
+close $target
+read_sdf $base.derated.sdf
+report_annotated_delay -cell -net
+
 set view_dir $::env(TFU_HANDOFF)
 file mkdir $view_dir
-write_timing_model -library_name jalousie_tfu_$corner $view_dir/jalousie_tfu_$corner.lib
+set lib_file $view_dir/jalousie_tfu_$corner.lib
+write_timing_model -library_name jalousie_tfu_$corner $lib_file
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/jalousie_tfu.lef
 }
+
+# MEASURED CLOCK-TO-OUTPUT
+# The tables count the chip's load alone, because the measured arrivals
+# already carry the block's own wire and pins. The output pins therefore
+# get no capacitance of their own.
+set source [open $lib_file]
+set lib_lines [split [read $source] "\n"]
+close $source
+set target [open $lib_file w]
+set pin ""
+set direction ""
+set timing_type ""
+set edge ""
+foreach line $lib_lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set direction ""
+  }
+  regexp {^\s*direction\s*:\s*(\S+)\s*;} $line -> direction
+  if {$direction eq "output" && [regexp {^(\s*capacitance\s*:\s*)[-0-9.]+;} $line -> head]} {
+    set line "${head}0.0000;"
+  }
+  regexp {timing_type\s*:\s*(\S+)\s*;} $line -> timing_type
+  regexp {^\s*cell_(rise|fall)\(} $line -> edge
+  if {$timing_type eq "rising_edge" && $edge ne ""} {
+    if {[regexp {index_1\("([^"]+)"\)} $line -> index]
+        && [lmap value [split $index ","] {expr {double($value)}}] ne [lmap value $loads {expr {double($value)}}]} {
+      utl::error FLW 783 "$pin has clock-to-output loads $index, not $loads"
+    }
+    if {[regexp {^(.*values\(")[^"]+("\).*)$} $line -> head tail]} {
+      if {![dict exists $arrivals [list $pin $edge]]} {
+        utl::error FLW 784 "$pin has a clock-to-output arc but no $edge path from a register"
+      }
+      set line $head[join [lmap value [dict get $arrivals [list $pin $edge]] {format %.5f $value}] ", "]$tail
+      set edge ""
+    }
+  }
+  puts $target $line
+}
+close $target

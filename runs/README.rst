@@ -163,3 +163,13 @@ last recorded sign-off, written by ``signoff run --record``, and
      - 0
      - 4,876
      - :doc:`014-clean-signoff-pass`
+   * - 015
+     - 64d32be
+     - hand-off views and view check on run 014's layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`015-view-check`

@@ -103,6 +103,13 @@ if {$side eq "block"} {
       lappend boundary [format "%s %.4f %s -%s %s%s" $name $delay $clock $extreme $flags $port]
     }
   }
+
+  # The view's arcs already hold the block's derated delays, so the block
+  # instance is not derated again. The wrapper's nets keep the derates,
+  # because they carry the port drivers' delays as in the block.
+  foreach bound {early late} {
+    lappend boundary "set_timing_derate -$bound -cell_delay 1.0 \[get_cells u_block\]"
+  }
   set target [open $work/wrapper_$corner.sdc w]
   puts $target [join $boundary "\n"]
   close $target
@@ -169,12 +176,24 @@ set view_figures [group_slacks $groups]
 
 # COMPARISON
 # Each group's worst slack through the view equals the block's own to 1 ps.
+# The SS view serves setup and the FF view hold. Inputs have separate setup
+# and hold arcs, so both are compared at each corner, but each output has a
+# single arc per clock edge, late in the SS view and early in the FF view.
+# Output hold at SS and output setup at FF are therefore not compared.
+set not_compared [dict get {slow {out hold} fast {out setup}} $corner]
 puts "Port timing at $corner, worst slack in ps"
 puts [format "%-12s %-6s %9s %9s %9s" group check block view "view-block"]
 set mismatches {}
 dict for {group checks} $block_figures {
   dict for {check block_slack} $checks {
     set view_slack [dict get $view_figures $group $check]
+    if {[string match "* [lindex $not_compared 0]" $group] && $check eq [lindex $not_compared 1]} {
+      set slacks [lmap slack [list $block_slack $view_slack] {
+        if {$slack eq {}} {string cat -} else {format %.2f $slack}
+      }]
+      puts [format "%-12s %-6s %9s %9s   not compared" $group $check {*}$slacks]
+      continue
+    }
     if {$block_slack eq {} || $view_slack eq {}} {
       lappend mismatches "$group $check at $corner: no constrained path in the [expr {$block_slack eq {} ? "block" : "view"}]"
       continue

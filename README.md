@@ -174,13 +174,19 @@ Notes on the checks:
 
 ## What is open
 
-- The hand-off views and their check. `make views` collects them, but the
-  Liberty views are written without the SDC's derates and with an ideal
-  clock slew at the ports, and each output carries one late clock-to-output,
-  which the chip would also use for hold. `make check-views` shows these
-  differences and is not part of `make signoff`.
-- The integration notes are not yet brought up to run 014, and release 1.0
-  has not been built.
+- The hand-off view check. The Liberty views carry the SDC's derates, the
+  port slews of its drivers and clock-to-output tables measured at each
+  load, late at SS and early at FF. In a wrapper, the port slacks through
+  them still differ from the block's own by 1.4 to 5.1 ps on `clk`, against
+  the check's 1 ps, because the wrapper's `BUFx2` drives the view's lumped
+  12.5 fF clock pin where the block's own timing drives the routed port
+  net, which runs 73 um from the west pin to two root buffers. A root
+  buffer beside the pin would remove most of it, at the cost of one more
+  stage in the tree. `make check-views` fails on these groups and is not
+  part of `make signoff`. The view sessions were run on run 014's layout by
+  hand, not yet inside a `make signoff`.
+- Release 1.0 has not been built. The integration notes give run 014's
+  figures, and a memory test for the banks is open there.
 - `signoff/pending` is empty, so nothing above is entered as accepted.
 
 ## Known weaknesses
