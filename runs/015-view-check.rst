@@ -1,7 +1,7 @@
 Run 015: hand-off views and their check on run 014's layout
 ==========================================================
 
-The view sessions of the working tree after commit 64d32be were run by hand
+The view sessions of commit c766253 were run by hand
 on run 014's final layout, with the commands of ``make flow-handoff``, and
 then ``make check-views``. For each corner a first session reads the SDC
 with its port drivers and records the slews they give at each input, and a

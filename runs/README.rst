@@ -164,7 +164,7 @@ last recorded sign-off, written by ``signoff run --record``, and
      - 4,876
      - :doc:`014-clean-signoff-pass`
    * - 015
-     - 64d32be
+     - c766253
      - hand-off views and view check on run 014's layout
      - -
      - -
