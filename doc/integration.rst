@@ -34,7 +34,10 @@ The figures below are from run 014, the sign-off of commit 6ee6021.
      - timing at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), from the routed
        block with extracted parasitics
    * - SPEF
-     - the parasitics of the routed block
+     - the parasitics of the routed block, extracted by OpenRCX with the
+       platform's single rule set (model index 0), which serves every corner.
+       Sign-off extracts the same layout with the same rules and its own
+       via resistances.
    * - Scan-inserted netlist
      - the final netlist with its 17 chains
    * - Chain description
