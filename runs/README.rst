@@ -173,3 +173,13 @@ last recorded sign-off, written by ``signoff run --record``, and
      - -
      - -
      - :doc:`015-view-check`
+   * - 016
+     - bc9d8ab
+     - ECO alone on run 014's route with clock-pin buffers, slack, clocks and view check
+     - +12.5
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - -
+     - :doc:`016-clock-pin-buffers`

@@ -180,10 +180,13 @@ Notes on the checks:
   them still differ from the block's own by 1.4 to 5.1 ps on `clk`, against
   the check's 1 ps, because the wrapper's `BUFx2` drives the view's lumped
   12.5 fF clock pin where the block's own timing drives the routed port
-  net, which runs 73 um from the west pin to two root buffers. A root
-  buffer beside the pin would remove most of it, at the cost of one more
-  stage in the tree. `make check-views` fails on these groups and is not
-  part of `make signoff`. The view sessions were run on run 014's layout by
+  net, which runs 73 um from the west pin to two root buffers (run 015).
+  A buffer beside each clock pin, tried on run 014's route (run 016),
+  brought every group at FF within 1 ps and left only input setup at SS
+  2 ps out, but it raised the global skew at SS to 70.9 ps, over the 70 ps
+  bar, since it was added after the tree. It belongs in the flow before the
+  tree is built. `make check-views` fails on these groups and is not part
+  of `make signoff`. The view sessions were run on run 014's layout by
   hand, not yet inside a `make signoff`.
 - Release 1.0 has not been built. The integration notes give run 014's
   figures, and a memory test for the banks is open there.
