@@ -54,6 +54,16 @@ port net, so the mean insertion at SS fell by 14 ps. The global skew at SS
 rose by 1.1 ps and failed the project's clock-tree check, because the pin
 buffer was added after the tree was balanced.
 
-Conclusion: a buffer at each clock pin is the fix for the views, but it
-belongs before the clock tree is built, so that the tree balances the
-branches behind it. The 2 ps left at SS on input setup has not been traced.
+Conclusion: a buffer at each clock pin is the fix for the views, but the
+tree must be balanced with it in place. A first try that inserted the
+buffers before the tree builder, from run 014's placement, was stopped at
+the tree step: the builder found only the nets ``clk`` and ``hclk``, whose
+one sink was the new buffer, built no tree behind it, and the repair after
+the tree read -125.7 ps of hold::
+
+   [INFO CTS-0007] Net "clk" found for clock "clk".
+   [INFO CTS-0008] TritonCTS found 58 clock nets.
+
+The buffer therefore has to go in after the tree is built, with the two
+root branches rebalanced, or the builder has to be given the nets behind
+it. The 2 ps left at SS on input setup has not been traced.

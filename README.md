@@ -184,8 +184,9 @@ Notes on the checks:
   A buffer beside each clock pin, tried on run 014's route (run 016),
   brought every group at FF within 1 ps and left only input setup at SS
   2 ps out, but it raised the global skew at SS to 70.9 ps, over the 70 ps
-  bar, since it was added after the tree. It belongs in the flow before the
-  tree is built. `make check-views` fails on these groups and is not part
+  bar, since it was added after the tree. Inserted before the tree
+  builder, it left the registers behind it without a tree, so it has to go
+  in after the tree with the root branches rebalanced. `make check-views` fails on these groups and is not part
   of `make signoff`. The view sessions were run on run 014's layout by
   hand, not yet inside a `make signoff`.
 - Release 1.0 has not been built. The integration notes give run 014's
