@@ -95,7 +95,7 @@ mutants and coverage through
 the flow through detailed
 placement with its placed-design and floorplan checks, and
 `signoff run --early` on the placed database. On clean clones on the
-15-core build machine it took 8 and 17 minutes, with flow runs beside it.
+15-core build machine it took 8 to 19 minutes, with flow runs beside it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the
 hand-off views, runs `signoff run signoff/jalousie_tfu.toml --record` over
@@ -116,7 +116,7 @@ project's own checks:
   specification's bars, local skew and clock-pin slew, at SS, TT and FF, one
   corner a session
 
-It fails if any part fails. It took 103 minutes on 8 cores in run 011. The
+It fails if any part fails. It took 91 minutes on 8 cores in run 014. The
 sign-off configuration plants five faults of the project's own, one for each
 of these checks, and each run of `make signoff` shows whether they are
 caught: two chain links swapped in the final
