@@ -70,6 +70,60 @@ proc split_branch {net loads} {
   }
 }
 
+# CLOCK PIN BUFFERS
+# Each clock port drives one buffer beside its pin, which drives the root of
+# the tree. Without it the port net ran 73 um to two root buffers, the
+# chip's driver saw its whole wire, and the hand-off views, whose pin is one
+# lumped capacitance, timed that driver up to 5 ps away from the block
+# (runs 015 and 016). The tree builder would not build behind a buffer that
+# was there before it, so the buffer is added here.
+foreach port {clk hclk} {
+  set box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu / 2), [$core xMax] - $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+  set pin_buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $port \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_pin]
+  set root_net [[[$block findInst [get_full_name $pin_buffer]] findITerm Y] getNet]
+  $root_net setSigType CLOCK
+  puts "[get_full_name $pin_buffer] beside the $port pin drives [$root_net getName]"
+}
+
+# FAR CLOCK GATES
+# The builder treats a clock gate as a sink and may feed it from a buffer
+# 20 to 35 um away. The fill register's gate was fed over 35 um, and its
+# registers were the latest of the tree, 70 ps after the earliest at SS
+# (run 014). A gate more than 20 um from its buffer gets a buffer of the
+# same type beside it, fed from the same net, so that its level count stays.
+# A buffer left without loads is removed.
+set emptied {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set driver_pin [driver_of [$clock_pin getNet]]
+  if {$driver_pin eq "" || ![regexp {^BUF} [[[$driver_pin getInst] getMaster] getName]]} {
+    continue
+  }
+  set driver [$driver_pin getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$inst getLocation] gate_x gate_y
+  if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > 20 * $dbu} {
+    add_twin $driver [list $clock_pin]
+    lappend emptied $driver
+  }
+}
+foreach driver [lsort -unique $emptied] {
+  set output_net [[$driver findITerm Y] getNet]
+  if {[llength [$output_net getITerms]] == 1} {
+    puts "[$driver getName] has no load left and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output_net
+  }
+}
+
 # WIDE BRANCHES
 # The tree builder stops its H-tree at the quadrants, so a quadrant buffer can
 # drive a dozen leaf buffers spread across a quarter of the core. The far

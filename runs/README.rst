@@ -183,3 +183,13 @@ last recorded sign-off, written by ``signoff run --record``, and
      - 0
      - -
      - :doc:`016-clock-pin-buffers`
+   * - 017
+     - 65deafd
+     - tree to GDS from run 014's placement with clock-pin buffers and far-gate buffers; slack, clocks, view check
+     - +14.4
+     - 0.0
+     - +11.9
+     - 0
+     - 0
+     - -
+     - :doc:`017-clock-pin-buffers-far-gates`

@@ -26,6 +26,12 @@ corner in both modes, above the 6 ps that the chip's flat timing needs, with
 setup at +8.4 ps. `signoff/pending` is empty. The hand-off views, their
 check and release 1.0 are still open (see below).
 
+Since run 014 the step after the clock tree adds a buffer beside each clock
+pin and a buffer beside each clock gate that is far from its feed. From run
+014's placement that gave +14.4 ps of setup, +11.9 ps of hold at FF and a
+global skew of 59.4 ps at SS (run 017), but the flow with these changes has
+not been through a clean `make signoff`.
+
 ## RTL freeze
 
 The RTL is frozen at commit 1bfc3d7. At 54% starting utilization, with the
@@ -174,6 +180,8 @@ Notes on the checks:
 
 ## What is open
 
+- A clean `make signoff` of the flow with the clock-pin and far-gate
+  buffers (run 017 ran sign-off's slack, electrical and clock checks only).
 - The hand-off view check. The Liberty views carry the SDC's derates, the
   port slews of its drivers and clock-to-output tables measured at each
   load, late at SS and early at FF. In a wrapper, the port slacks through
@@ -184,11 +192,14 @@ Notes on the checks:
   A buffer beside each clock pin, tried on run 014's route (run 016),
   brought every group at FF within 1 ps and left only input setup at SS
   2 ps out, but it raised the global skew at SS to 70.9 ps, over the 70 ps
-  bar, since it was added after the tree. Inserted before the tree
-  builder, it left the registers behind it without a tree, so it has to go
-  in after the tree with the root branches rebalanced. `make check-views` fails on these groups and is not part
-  of `make signoff`. The view sessions were run on run 014's layout by
-  hand, not yet inside a `make signoff`.
+  bar, since it was added after the tree. With the buffer in the step
+  after the tree, and the far clock gates given buffers of their own, every
+  group at FF agrees within 0.9 ps and the skew at SS is 59.4 ps, but input
+  setup at SS still reads 1.9 to 2.0 ps better through the views (run 017),
+  for a reason not yet traced. `make check-views` fails on these groups
+  and is not part of `make signoff`. The view sessions ran by hand on run
+  014's layout and through `make flow-handoff` in run 017, not yet inside
+  a `make signoff`.
 - Release 1.0 has not been built. The integration notes give run 014's
   figures, and a memory test for the banks is open there.
 - `signoff/pending` is empty, so nothing above is entered as accepted.
@@ -197,9 +208,9 @@ Notes on the checks:
 
 - The setup slack at SS (+8.4 ps in run 014) is on a bank read path, which
   rests on the banks' typical-only model and is an estimate.
-- The global skew at SS is 69.8 ps against the specification's 70 ps bar
-  (run 014). A change to the tree that adds a fraction of a picosecond
-  fails the project's clock-tree check.
+- The global skew at SS was 69.8 ps against the specification's 70 ps bar
+  in the signed-off run 014, with the fill register's flops the latest.
+  Run 017 brought it to 59.4 ps, on a flow not yet signed off.
 - The ECO stage routes the whole block again after a change. That took up
   to 6 ps of hold from a scan link and up to 10 ps from a bank input in
   runs 011 and 013, which the 14 ps margin and the banks' extra 10 ps
