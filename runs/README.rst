@@ -184,7 +184,7 @@ last recorded sign-off, written by ``signoff run --record``, and
      - -
      - :doc:`016-clock-pin-buffers`
    * - 017
-     - 65deafd
+     - d6b306b
      - tree to GDS from run 014's placement with clock-pin buffers and far-gate buffers; slack, clocks, view check
      - +14.4
      - 0.0
