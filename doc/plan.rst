@@ -1078,6 +1078,15 @@ it up as follows.
   and the far half gets a second buffer of the same type at its centroid,
   fed from the same net. Every leaf keeps its number of buffer levels, and
   the wire to the far leaves, the through-bus strips among them, is halved.
+* Once the tree is built, each clock pin gets a buffer of the tree's type
+  beside it, which drives the old root net. The chip's driver then sees one
+  buffer input, as the Liberty views' lumped pin assumes, instead of a
+  73 um port net. The builder does not build behind a buffer that is there
+  before it, so the buffer is added afterwards.
+* A clock gate more than 20 um from the buffer that feeds it gets a buffer
+  of that type beside it, fed from the same net, and a buffer left without
+  a load is removed. The fill register's gate was fed over 35 um, and its
+  registers were the latest of the tree.
 * Clock wires are estimated on M5 and routed on M5 to M7, which cross the
   banks. On M4 the branches to the through-bus strips had to go round the
   banks, and their wire delay made the strips late at FF.
