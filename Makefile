@@ -88,8 +88,9 @@ scan-shift: scan-description
 # make signoff builds the layout from a clean start to GDS with the hand-off
 # views, then runs the sign-off command and the project's own checks: the
 # scan shift simulation, the four-state reset simulation, the floorplan, pin,
-# scan and SLVT checks on the final layout, and the clock-tree check at each
-# corner. Every part runs, and the target fails if any part failed.
+# scan and SLVT checks on the final layout, the clock-tree check at each
+# corner, and the check of the hand-off LEF and Liberty views against the
+# layout. Every part runs, and the target fails if any part failed.
 .PHONY: signoff signoff-own
 
 # The run records its figures in runs/signoff.csv, which is then committed.
@@ -101,7 +102,7 @@ signoff: flow-handoff
 	$(MAKE) -k signoff-own || status=1; \
 	exit $$status
 
-signoff-own: scan-shift xcheck gate-rule flow-check-final flow-check-clock
+signoff-own: scan-shift xcheck gate-rule flow-check-final flow-check-clock check-views
 
 # HAND-OFF
 # make views builds the layout from a clean start and collects the hand-off

@@ -194,6 +194,29 @@ close $target
 read_sdf $base.derated.sdf
 report_annotated_delay -cell -net
 
+# INPUT CAPACITANCE
+# write_timing_model gives each input one capacitance, the port net's
+# largest. The cells' pins have a smaller capacitance for early paths, which
+# sign-off uses for the port driver's early delay, so each input gets the
+# net's range as well. Without it the clock port's driver was 1.8 ps late
+# on early paths at SS.
+set scene [sta::cmd_scene]
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend supplies [$bterm getName]
+  }
+}
+set input_caps [dict create]
+foreach port [all_inputs] {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq {}} {
+    continue
+  }
+  dict set input_caps [get_full_name $port] \
+    [lmap extreme {min max} {sta::capacitance_sta_ui [$net capacitance $scene $extreme]}]
+}
+
 set view_dir $::env(TFU_HANDOFF)
 file mkdir $view_dir
 set lib_file $view_dir/jalousie_tfu_$corner.lib
@@ -218,9 +241,24 @@ foreach line $lib_lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set direction ""
   }
+  if {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+    set direction ""
+  }
   regexp {^\s*direction\s*:\s*(\S+)\s*;} $line -> direction
   if {$direction eq "output" && [regexp {^(\s*capacitance\s*:\s*)[-0-9.]+;} $line -> head]} {
     set line "${head}0.0000;"
+  }
+  if {$direction eq "input" && $pin ni [concat {""} $supplies] && [regexp {^(\s*)capacitance\s*:} $line -> indent]} {
+    if {![dict exists $input_caps $pin]} {
+      utl::error FLW 786 "input $pin has no net in the block"
+    }
+    lassign [dict get $input_caps $pin] low high
+    set line [format "%scapacitance : %.4f;" $indent $high]
+    foreach edge {rise fall} {
+      append line [format "\n%s%s_capacitance : %.4f;\n%s%s_capacitance_range (%.4f, %.4f);" \
+        $indent $edge $high $indent $edge $low $high]
+    }
   }
   regexp {timing_type\s*:\s*(\S+)\s*;} $line -> timing_type
   regexp {^\s*cell_(rise|fall)\(} $line -> edge

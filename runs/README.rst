@@ -193,3 +193,13 @@ last recorded sign-off, written by ``signoff run --record``, and
      - 0
      - -
      - :doc:`017-clock-pin-buffers-far-gates`
+   * - 018
+     - (this record)
+     - view sessions and view check on run 017's layout, with input capacitance ranges
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`018-view-input-capacitance`

@@ -108,6 +108,17 @@ needs = ["build/flow/results/asap7/jalousie_tfu/eco/6_final.v",
   "build/flow/results/asap7/jalousie_tfu/base/scan_chains.txt"]
 
 [[fault]]
+name = "late_result_view"
+build = "python3 tests/faults/late_result_view.py"
+command = "make check-views"
+says = "result out setup at slow"
+needs = ["build/flow/results/asap7/jalousie_tfu/eco/6_final.odb",
+  "build/flow/results/asap7/jalousie_tfu/eco/6_final.spef",
+  "build/flow/handoff/jalousie_tfu.lef",
+  "build/flow/handoff/jalousie_tfu_slow.lib",
+  "build/flow/handoff/jalousie_tfu_fast.lib"]
+
+[[fault]]
 name = "fill_full_reset"
 patch = "tests/faults/fill_full_reset.patch"
 command = "make xcheck"

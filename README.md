@@ -121,13 +121,18 @@ project's own checks:
 - `make flow-check-clock`: mean insertion delay and global skew against the
   specification's bars, local skew and clock-pin slew, at SS, TT and FF, one
   corner a session
+- `make check-views`: the abstract LEF against the die, pins, supplies and
+  obstructions, both Liberty views against the ports, and each view's port
+  slacks in a wrapper against the block's own on the final SPEF, within
+  1 ps
 
 It fails if any part fails. It took 91 minutes on 8 cores in run 014. The
-sign-off configuration plants five faults of the project's own, one for each
+sign-off configuration plants six faults of the project's own, one for each
 of these checks, and each run of `make signoff` shows whether they are
 caught: two chain links swapped in the final
 netlist, the fill flag's reset removed, the level gate held open, a clock
-leaf buffer resized down and the die stretched by four rows. The flow
+leaf buffer resized down, the die stretched by four rows and the result
+port's clock-to-output in the SS view made 5 ps later. The flow
 stages run as `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`,
 `flow-route` and `flow-final`, then `make flow-eco`, which repairs any setup
 or hold miss on the extracted routed layout and routes the block again
@@ -147,10 +152,9 @@ Notes on the checks:
   fails outside them. Sign-off holds the registers on port paths within 5%
   of the period of the mean arrival.
 - `make views` collects the hand-off views with a manifest of sizes,
-  checksums and the commit. `make check-views` compares the LEF and the
-  Liberty views with the final layout; it is not part of `make signoff` yet,
-  because the port slacks through the Liberty views differ from the block's
-  own by more than its 1 ps.
+  checksums and the commit. In `make check-views`, output hold is compared
+  only at FF and output setup only at SS, because each output has one arc
+  per clock edge, late in the SS view and early in the FF view.
 - Antenna repair runs after global routing and found no violation in run
   008. The platform has no diode cell, and sign-off reports that the kit has
   no antenna rules, so its antenna check had nothing to judge.
@@ -182,24 +186,11 @@ Notes on the checks:
 
 - A clean `make signoff` of the flow with the clock-pin and far-gate
   buffers (run 017 ran sign-off's slack, electrical and clock checks only).
-- The hand-off view check. The Liberty views carry the SDC's derates, the
-  port slews of its drivers and clock-to-output tables measured at each
-  load, late at SS and early at FF. In a wrapper, the port slacks through
-  them still differ from the block's own by 1.4 to 5.1 ps on `clk`, against
-  the check's 1 ps, because the wrapper's `BUFx2` drives the view's lumped
-  12.5 fF clock pin where the block's own timing drives the routed port
-  net, which runs 73 um from the west pin to two root buffers (run 015).
-  A buffer beside each clock pin, tried on run 014's route (run 016),
-  brought every group at FF within 1 ps and left only input setup at SS
-  2 ps out, but it raised the global skew at SS to 70.9 ps, over the 70 ps
-  bar, since it was added after the tree. With the buffer in the step
-  after the tree, and the far clock gates given buffers of their own, every
-  group at FF agrees within 0.9 ps and the skew at SS is 59.4 ps, but input
-  setup at SS still reads 1.9 to 2.0 ps better through the views (run 017),
-  for a reason not yet traced. `make check-views` fails on these groups
-  and is not part of `make signoff`. The view sessions ran by hand on run
-  014's layout and through `make flow-handoff` in run 017, not yet inside
-  a `make signoff`.
+- The hand-off view check on a signed-off layout. On run 017's layout,
+  with the clock-pin buffers and input capacitance ranges in the views,
+  every port group agrees with the block within 0.2 ps at SS and FF and
+  `make check-views` passes (run 018). It is now part of `make signoff`,
+  which has not yet run with it.
 - Release 1.0 has not been built. The integration notes give run 014's
   figures, and a memory test for the banks is open there.
 - `signoff/pending` is empty, so nothing above is entered as accepted.
