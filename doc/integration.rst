@@ -83,13 +83,10 @@ setup.
        block's own at that corner, within 1 ps; the FF clock-to-output below
        the SS one
 
-The Liberty comparison does not pass yet. The wrapper drives ``clk``
-through the SDC's ``BUFx2`` into the view's lumped 12.5 fF pin, while in
-the block the same driver sees the routed port net, so the clock reaches
-the first buffer 2 to 5 ps later through the view. On run 014's layout
-the port groups on ``clk`` differ from the block's own by 1.4 to 5.1 ps,
-and AHB input setup at SS by 1.9 ps. The check is not part of
-``make signoff``.
+Each input pin of the Liberty views carries the port net's capacitance as
+a range, so that the chip's driver sees the smaller load on early paths
+as the block's own timing does. The views then agree with the block
+within 0.2 ps in every port group (run 018, on run 017's layout).
 
 The banks have only a typical timing view. Timing at SS and FF takes them 10%
 slower, and each figure that rests on them is an estimate.

@@ -194,7 +194,7 @@ last recorded sign-off, written by ``signoff run --record``, and
      - -
      - :doc:`017-clock-pin-buffers-far-gates`
    * - 018
-     - (this record)
+     - 99b9b0f
      - view sessions and view check on run 017's layout, with input capacitance ranges
      - -
      - -
