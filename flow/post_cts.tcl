@@ -96,8 +96,11 @@ foreach port {clk hclk} {
 # registers were the latest of the tree, 70 ps after the earliest at SS
 # (run 014). A gate more than 20 um from its buffer gets a buffer of the
 # same type beside it, fed from the same net, so that its level count stays.
-# A buffer left without loads is removed.
-set emptied {}
+# A buffer whose every load is a far gate is left as it is. It sits among
+# its gates, and twins fed from its input would only move all of their
+# wires onto that one net, which made three gates up to 30 ps later than
+# through the buffer (run 019).
+set far_gates [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -111,16 +114,18 @@ foreach inst [$block getInsts] {
   lassign [$driver getLocation] driver_x driver_y
   lassign [$inst getLocation] gate_x gate_y
   if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > 20 * $dbu} {
-    add_twin $driver [list $clock_pin]
-    lappend emptied $driver
+    dict lappend far_gates [$driver getName] $clock_pin
   }
 }
-foreach driver [lsort -unique $emptied] {
-  set output_net [[$driver findITerm Y] getNet]
-  if {[llength [$output_net getITerms]] == 1} {
-    puts "[$driver getName] has no load left and is removed"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $output_net
+dict for {name clock_pins} $far_gates {
+  set driver [$block findInst $name]
+  set load_count [expr {[llength [[[$driver findITerm Y] getNet] getITerms]] - 1}]
+  if {[llength $clock_pins] == $load_count} {
+    puts "$name: all $load_count loads are far clock gates, kept"
+    continue
+  }
+  foreach clock_pin $clock_pins {
+    add_twin $driver [list $clock_pin]
   }
 }
 
