@@ -203,3 +203,13 @@ last recorded sign-off, written by ``signoff run --record``, and
      - -
      - -
      - :doc:`018-view-input-capacitance`
+   * - 019
+     - 9317354
+     - clean make signoff and make views; SIGNOFF FAIL on the clock fault's clean run, SS global skew 79.4 ps
+     - +13.1
+     - 0.0
+     - +10.9
+     - 0
+     - 0
+     - 4,847
+     - :doc:`019-clean-signoff-clock-steps`
