@@ -17,7 +17,8 @@ The repository's Makefile builds every view from a clean checkout with
 ``make views``, which also writes ``MANIFEST.txt`` with each file's size,
 SHA-256 and the commit it was built from. ``make signoff`` builds the same
 views and then signs the block off. The views go to ``build/flow/handoff/``.
-The figures below are from run 014, the sign-off of commit 6ee6021.
+The figures below are from run 020, which built release 1.0 from commit
+f8bdfd1 and signed it off.
 
 .. list-table::
    :header-rows: 1
@@ -69,10 +70,10 @@ setup.
    * - View
      - Checked against
    * - GDS, SPEF, netlist
-     - sign-off's DRC, LVS, extraction and timing of the same layout (run 014)
+     - sign-off's DRC, LVS, extraction and timing of the same layout (run 020)
    * - Chain description
      - the scan shift simulation through every chain of the final netlist
-       (run 014)
+       (run 020)
    * - LEF
      - ``make check-views``: size equal to the die and 3:2, every port a pin
        on its edge and layer, supply pins on M9, obstructions on M1 to M7
@@ -85,8 +86,9 @@ setup.
 
 Each input pin of the Liberty views carries the port net's capacitance as
 a range, so that the chip's driver sees the smaller load on early paths
-as the block's own timing does. The views then agree with the block
-within 0.2 ps in every port group (run 018, on run 017's layout).
+as the block's own timing does. Through the views every port group's worst
+setup and hold slack agrees with the block's own within 0.14 ps at SS and
+FF (run 020).
 
 The banks have only a typical timing view. Timing at SS and FF takes them 10%
 slower, and each figure that rests on them is an estimate.
@@ -205,7 +207,8 @@ Clocks
 The views assume that each clock arrives at its pin with no source
 latency. The insertion delay from the pin to the registers is inside the
 views' arcs, so the chip's tree balances the pin against its own
-registers by these figures (run 014, mean over the 3,548 registers and 8
+registers by these figures. Each clock pin drives one ``BUFx24`` beside it,
+which drives the block's tree (run 020, mean over the 3,548 registers and 8
 banks on ``clk`` and the 117 registers on ``hclk``):
 
 .. list-table::
@@ -215,31 +218,31 @@ banks on ``clk`` and the 117 registers on ``hclk``):
      - SS
      - TT
      - FF
-   * - ``clk`` insertion, mean (min to max)
-     - 315.9 ps (286.9 to 356.7)
-     - 232.3 ps
-     - 186.0 ps
+   * - ``clk`` insertion, mean (registers' min to max)
+     - 298.7 ps (270.3 to 334.7)
+     - 226.9 ps (202.4 to 252.8)
+     - 186.9 ps (164.4 to 208.6)
    * - ``clk`` global skew
-     - 69.8 ps
-     - 60.1 ps
-     - 54.0 ps
+     - 64.4 ps
+     - 50.4 ps
+     - 44.2 ps
    * - ``clk`` port-register skew from the mean (limit 47.15 ps)
-     - 36.9 ps
-     - 32.0 ps
-     - 28.5 ps
+     - 22.6 ps
+     - 19.9 ps
+     - 18.8 ps
    * - ``hclk`` insertion, mean
-     - 107.9 ps
-     - 79.8 ps
-     - 64.6 ps
+     - 121.4 ps
+     - 92.4 ps
+     - 76.3 ps
    * - ``hclk`` port-register skew from the mean
      - 2.7 ps
      - 2.7 ps
      - 2.8 ps
 
 The block keeps hold margin for the chip's flat timing, where hold inside a
-block reads a few picoseconds worse than the block alone. In run 014 the
-worst hold slack was +29.6, +18.4 and +9.6 ps at SS, TT and FF in both
-modes, and the worst output hold slack +91.3, +61.2 and +42.1 ps.
+block reads a few picoseconds worse than the block alone. In run 020 the
+worst hold slack was +29.9, +20.1 and +11.5 ps at SS, TT and FF in both
+modes, and the worst output hold slack +91.4, +62.8 and +42.0 ps.
 
 Inside, the two clocks meet only in one handshake loop, whose two toggles
 pass through two-flop synchronizers and which qualifies the configuration and
@@ -296,11 +299,11 @@ Power
   wide, with a VDD and a VSS stripe every 10.8 um across the core. The
   chip's grid connects to them from above. M8 and M9 carry no signals.
 * The static IR drop inside the block is held to 3% per rail, measured from
-  the M9 pins with each bank at 2.5 mW. In run 014 it was 1.98% on VDD and
-  1.63% on VSS (estimates, from the banks' typical-only model), so the
-  chip's grid above the M9 pins may drop at most 1.02% on VDD and 1.37% on
+  the M9 pins with each bank at 2.5 mW. In run 020 it was 1.99% on VDD and
+  1.62% on VSS (estimates, from the banks' typical-only model), so the
+  chip's grid above the M9 pins may drop at most 1.01% on VDD and 1.38% on
   VSS, since the drops add.
-* Power on the bench's sustained workload is 69.0 mW at TT (run 014). It is
+* Power on the bench's sustained workload is 69.0 mW at TT (run 020). It is
   an estimate, because the banks' power comes from their typical-only
   model.
 * Signals use M1 to M7 only.
@@ -338,7 +341,7 @@ list, and the scan shift simulation checks both against that netlist.
 Status
 ------
 
-Run 014 signed the block off at these figures: ``make signoff`` on a clean
-checkout of commit 6ee6021 gave SIGNOFF PASS, and the project's own checks
-passed. The Liberty comparison above is open, and release 1.0 has not been
-built.
+This is release 1.0, built from commit f8bdfd1 in run 020. ``make signoff``
+on a clean checkout gave SIGNOFF PASS, the project's own checks passed, the
+view check among them, and ``signoff run --release`` passed with nothing
+open. The release note lists what was not run and the known weaknesses.

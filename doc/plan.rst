@@ -1084,9 +1084,11 @@ it up as follows.
   73 um port net. The builder does not build behind a buffer that is there
   before it, so the buffer is added afterwards.
 * A clock gate more than 20 um from the buffer that feeds it gets a buffer
-  of that type beside it, fed from the same net, and a buffer left without
-  a load is removed. The fill register's gate was fed over 35 um, and its
-  registers were the latest of the tree.
+  of that type beside it, fed from the same net. The fill register's gate
+  was fed over 35 um, and its registers were the latest of the tree. A
+  buffer whose every load is a far gate is kept as it is, since it already
+  sits among its gates. Twins fed from its input put all of their wires on
+  one net, and that made three gates up to 30 ps late (run 019).
 * Clock wires are estimated on M5 and routed on M5 to M7, which cross the
   banks. On M4 the branches to the through-bus strips had to go round the
   banks, and their wire delay made the strips late at FF.

@@ -213,3 +213,13 @@ last recorded sign-off, written by ``signoff run --record``, and
      - 0
      - 4,847
      - :doc:`019-clean-signoff-clock-steps`
+   * - 020
+     - f8bdfd1
+     - release 1.0: clean make signoff, make views and signoff run --release; SIGNOFF PASS
+     - +13.6
+     - 0.0
+     - +11.5
+     - 0
+     - 0
+     - 4,833
+     - :doc:`020-release-1.0`

@@ -4,16 +4,16 @@ jalousie_tfu,bench_blended_latency_cycles,15
 jalousie_tfu,bench_bus_latency_cycles,2
 jalousie_tfu,bench_single_clocks_per_sample,2
 jalousie_tfu,bench_single_latency_cycles,13
-jalousie_tfu,cell_area_um2,4875.79
+jalousie_tfu,cell_area_um2,4832.96
 jalousie_tfu,core_area_um2,12541.1
 jalousie_tfu,die_area_um2,13548.9
 jalousie_tfu,excepted_endpoints,742
 jalousie_tfu,exceptions,14
-jalousie_tfu,hold_slack_ns,0.00955
+jalousie_tfu,hold_slack_ns,0.011456
 jalousie_tfu,max_delays_ns,10.943
 jalousie_tfu,period_ns,0.943
-jalousie_tfu,power_mw,69.017
-jalousie_tfu,setup_slack_ns,0.00835
+jalousie_tfu,power_mw,68.9628
+jalousie_tfu,setup_slack_ns,0.013573
 jalousie_tfu,synth_cells,29412
 jalousie_tfu,timed_endpoints,16175
-jalousie_tfu,wire_length_um,197991
+jalousie_tfu,wire_length_um,195943

@@ -12,25 +12,26 @@ at 2 ns.
 
 ![Final layout by unit](runs/layout.png)
 
-The picture is the final layout of run 014, drawn by `make
+The picture is the final layout of run 020, drawn by `make
 layout-picture`: the standard cells coloured by unit, the clock tree and
 repair buffers in light grey, and the eight banks outlined at the east edge,
 with the through-bus strips above and below them. Fill, taps, supply and
 routing are not drawn.
 
-**Status: signed off at the 3:2 die.** Run 014, `make signoff` on a clean
-clone of commit 6ee6021, gave SIGNOFF PASS with all 29 applicable checks
-passing, the die-area goal met and all five planted faults caught, and every
-project check passed. The block keeps at least +9.6 ps of hold at every
-corner in both modes, above the 6 ps that the chip's flat timing needs, with
-setup at +8.4 ps. `signoff/pending` is empty. The hand-off views, their
-check and release 1.0 are still open (see below).
+**Release 1.0 is built from commit f8bdfd1.** Run 020, `make signoff` and
+`make views` on a clean clone of that commit, gave SIGNOFF PASS with all 29
+applicable checks passing and all six planted faults caught, and every
+project check passed, the hand-off view check among them.
+`signoff run signoff/jalousie_tfu.toml --release` passed on the same
+build with nothing open. The release note, Jalousie-TFU release 1.0, lists
+what 1.0 contains, what was run and what was not, and its known weaknesses.
+`signoff/pending` is empty.
 
-Since run 014 the step after the clock tree adds a buffer beside each clock
-pin and a buffer beside each clock gate that is far from its feed. From run
-014's placement that gave +14.4 ps of setup, +11.9 ps of hold at FF and a
-global skew of 59.4 ps at SS (run 017), but the flow with these changes has
-not been through a clean `make signoff`.
+Closed with this release are the hand-off views and their check, the
+integration notes and the clean sign-off of the clock tree with buffers
+beside the clock pins and beside far clock gates. Still open are a memory
+test for the banks, which the block does not have, and the items under
+Known weaknesses below.
 
 ## RTL freeze
 
@@ -50,37 +51,38 @@ design is neither padded to the estimate nor cut in function.
 
 ## Targets and results
 
-Figures are from the sign-off of run 014 (clean clone of 6ee6021) unless
-another run is named. `func` timing is with 5% OCV, 28 ps of setup and 8 ps
+Figures are from the sign-off of run 020 (clean clone of f8bdfd1, release
+1.0) unless another run is named. `func` timing is with 5% OCV, 28 ps of setup and 8 ps
 of hold uncertainty on `clk`. Paths through the banks, the power and the IR
 drop rest on the banks' typical-only model and are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, single-level | 2.0 clocks per sample at most | 2.0 | 014, bench workload | met |
-| Throughput, blended | 4.0 clocks per sample at most | 4.0 | 014, bench workload | met |
-| Latency, single-level | 16 cycles at most | 13 | 014, bench workload | met |
-| Latency, blended | 20 cycles at most | 15 | 014, bench workload | met |
-| Through-bus latency | exactly 2 cycles | 2 | 014, bench workload | met |
-| Compute clock, setup at SS | 943 ps, slack not negative | +8.4 ps (`func`, a bank read path, estimate) | 014 | met |
-| Hold | not negative at SS, TT and FF; the block keeps +6 ps for the chip | +29.6, +18.4 and +9.6 ps, both modes | 014 | met |
-| Fabric clock | 2 ns, asynchronous to `clk` | timed in both modes, crossings bounded | 014 | met |
-| Scan shift | 10 ns in its own mode | `shift` timed at all corners; shift simulation through all 17 chains passes | 014 | met |
-| Port budgets | request and result 40%, fill 50%, through-bus 55%, AHB 45% | all ports within budget, counted from the mean clock arrival | 014 | met |
-| Port-register skew (sign-off) | within 47.15 ps of the mean | 36.9, 32.0 and 28.5 ps at SS, TT and FF | 014 | met |
-| Clock-pin slew at TT (sign-off) | 60 ps at most | 31.5 ps | 014 | met |
-| Global skew (specification) | 70 ps at most | 69.8, 60.1 and 54.0 ps at SS, TT and FF | 014, clock-tree check | met, 0.2 ps to spare at SS |
-| Mean insertion delay (specification) | 282-338, 200-256 and 154-210 ps | 315.9, 232.3 and 186.0 ps | 014, clock-tree check | met |
-| Starting utilization | 54% | 53.95% (within 0.5 points) | 014, final-layout check | met |
-| Outline | die 3:2, long side horizontal; 13,450 to 13,600 um2 | die 142.560 x 95.040 um (1.500), 13,549 um2 | 014 | met, frozen |
-| Pin sides | bus in north and out south, request, result and AHB west, fill east | as specified | 014, final-layout check | met |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal net above M7, no supply above M9 | 014 | met |
-| Static IR drop | 3% per rail, banks at 2.5 mW | 1.98% VDD, 1.63% VSS (estimate) | 014 | met |
-| SLVT share | 35% of cells at most | 13.5% (4,805 of 35,635) | 014, final-layout check | met |
-| DRC, LVS | no error beyond a stock block's | no marker outside the stock rule classes; LVS clean | 014 | met |
-| Cells | planned 72,000, synthesized cells at most 1.5 times that | 29,412 synthesized, 27,432 logic cells without buffers and ties, 35,635 placed | 014 | met |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 014 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is caught by `make gate-rule` | 014 | met |
+| Throughput, single-level | 2.0 clocks per sample at most | 2.0 | 020, bench workload | met |
+| Throughput, blended | 4.0 clocks per sample at most | 4.0 | 020, bench workload | met |
+| Latency, single-level | 16 cycles at most | 13 | 020, bench workload | met |
+| Latency, blended | 20 cycles at most | 15 | 020, bench workload | met |
+| Through-bus latency | exactly 2 cycles | 2 | 020, bench workload | met |
+| Compute clock, setup at SS | 943 ps, slack not negative | +13.6 ps (`func`, a bank read path, estimate) | 020 | met |
+| Hold | not negative at SS, TT and FF; the block keeps +6 ps for the chip | +29.9, +20.1 and +11.5 ps, both modes | 020 | met |
+| Fabric clock | 2 ns, asynchronous to `clk` | timed in both modes, crossings bounded | 020 | met |
+| Scan shift | 10 ns in its own mode | `shift` timed at all corners; shift simulation through all 17 chains passes | 020 | met |
+| Port budgets | request and result 40%, fill 50%, through-bus 55%, AHB 45% | all ports within budget, counted from the mean clock arrival | 020 | met |
+| Port-register skew (sign-off) | within 47.15 ps of the mean | 22.6, 19.9 and 18.8 ps at SS, TT and FF | 020 | met |
+| Clock-pin slew at TT (sign-off) | 60 ps at most | 28.2 ps | 020 | met |
+| Global skew (specification) | 70 ps at most | 64.4, 50.4 and 44.2 ps at SS, TT and FF | 020, clock-tree check | met |
+| Mean insertion delay (specification) | 282-338, 200-256 and 154-210 ps | 298.7, 226.9 and 186.9 ps | 020, clock-tree check | met |
+| Starting utilization | 54% | 53.95% (within 0.5 points) | 020, final-layout check | met |
+| Outline | die 3:2, long side horizontal; 13,450 to 13,600 um2 | die 142.560 x 95.040 um (1.500), 13,549 um2 | 020 | met, frozen |
+| Pin sides | bus in north and out south, request, result and AHB west, fill east | as specified | 020, final-layout check | met |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal net above M7, no supply above M9 | 020 | met |
+| Static IR drop | 3% per rail, banks at 2.5 mW | 1.99% VDD, 1.62% VSS (estimate) | 020 | met |
+| SLVT share | 35% of cells at most | 13.7% (4,799 of 35,018) | 020, final-layout check | met |
+| DRC, LVS | no error beyond a stock block's | no marker outside the stock rule classes; LVS clean | 020 | met |
+| Cells | planned 72,000, synthesized cells at most 1.5 times that | 29,412 synthesized, 27,432 logic cells without buffers and ties, 35,018 placed | 020 | met |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 020 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is caught by `make gate-rule` | 020 | met |
+| Hand-off views | port slacks through each Liberty view within 1 ps of the block's | within 0.14 ps at SS and FF | 020, view check | met |
 
 ## Running it
 
@@ -126,7 +128,7 @@ project's own checks:
   slacks in a wrapper against the block's own on the final SPEF, within
   1 ps
 
-It fails if any part fails. It took 91 minutes on 8 cores in run 014. The
+It fails if any part fails. It took 126 minutes on 8 cores in run 020. The
 sign-off configuration plants six faults of the project's own, one for each
 of these checks, and each run of `make signoff` shows whether they are
 caught: two chain links swapped in the final
@@ -165,8 +167,8 @@ Notes on the checks:
 
 ## Layout of the repository
 
-- `doc/` the specification (`plan.rst`), the interface, the review table and
-  the integration notes
+- `doc/` the specification (`plan.rst`), the interface, the review table,
+  the integration notes and the release note
 - `rtl/` the SystemVerilog, one module per file; `rtl/tfu_weight_table.sv`
   is generated by `model/weights.py`
 - `model/` the bit-exact reference model, its self-test and the vector
@@ -184,24 +186,19 @@ Notes on the checks:
 
 ## What is open
 
-- A clean `make signoff` of the flow with the clock-pin and far-gate
-  buffers (run 017 ran sign-off's slack, electrical and clock checks only).
-- The hand-off view check on a signed-off layout. On run 017's layout,
-  with the clock-pin buffers and input capacitance ranges in the views,
-  every port group agrees with the block within 0.2 ps at SS and FF and
-  `make check-views` passes (run 018). It is now part of `make signoff`,
-  which has not yet run with it.
-- Release 1.0 has not been built. The integration notes give run 014's
-  figures, and a memory test for the banks is open there.
-- `signoff/pending` is empty, so nothing above is entered as accepted.
+- The banks have no built-in memory test and are in no scan chain. The
+  chip's memory test can reach them only through the fill and request
+  ports, as the integration notes say.
+- `signoff/pending` is empty, so nothing is entered as accepted.
 
 ## Known weaknesses
 
-- The setup slack at SS (+8.4 ps in run 014) is on a bank read path, which
-  rests on the banks' typical-only model and is an estimate.
-- The global skew at SS was 69.8 ps against the specification's 70 ps bar
-  in the signed-off run 014, with the fill register's flops the latest.
-  Run 017 brought it to 59.4 ps, on a flow not yet signed off.
+- The setup slack at SS (+13.6 ps in run 020) is on a bank read path,
+  which rests on the banks' typical-only model and is an estimate.
+- The global skew at SS is 64.4 ps against the specification's 70 ps bar
+  (run 020). It swung by 15 ps between runs 017 and 019 on the routing of
+  one leaf net, so a change to the placement or the tree can use up the
+  rest.
 - The ECO stage routes the whole block again after a change. That took up
   to 6 ps of hold from a scan link and up to 10 ps from a bank input in
   runs 011 and 013, which the 14 ps margin and the banks' extra 10 ps
@@ -230,6 +227,6 @@ Notes on the checks:
 - `scan_en` into the `hclk` flops has a maximum delay and no hold check in
   the flow's constraints. Sign-off holds `scan_en` by case analysis in each
   mode.
-- The fill register's flops in the east channel are the latest on the
-  tree, 44 ps after the mean at SS against sign-off's 47 ps for port
-  registers (run 011).
+- The fill register's flops in the east channel are the latest port
+  registers on the tree, 22.6 ps after the mean at SS against sign-off's
+  47 ps (run 020, 44 ps in run 011 before the far-gate buffers).
