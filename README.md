@@ -142,6 +142,12 @@ after a change, and `make flow-handoff`. `make vectors` regenerates the
 weight table and the vectors from the model. Builds go to `build/`, which is
 kept out of the repository.
 
+A release is built on a clean clone placed beside the project, so that
+sign-off compares the locked limits: `make signoff`, then `make views` for
+the hand-off folder `build/flow/handoff/` with its manifest, then
+`signoff run signoff/jalousie_tfu.toml --release` on the same build. Run
+020 built release 1.0 so.
+
 Notes on the checks:
 
 - The block is one flat level, so flat timing across a hierarchy does not
