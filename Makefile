@@ -7,6 +7,7 @@ OUT := $(ROOT)/build
 # Flow results stay under build/, which a release or CI run starts empty
 TFU_WORK ?= $(OUT)/flow
 include flow/flow.mk
+include eco/counters_reset.mk
 
 .PHONY: ci ci-function ci-flow vectors check-model bench mutants lanes lanes2 lanes3 xcheck early place clean
 
@@ -15,7 +16,7 @@ include flow/flow.mk
 # and the flow side are independent, and the flow is pinned to its own cores.
 ci: ci-function ci-flow
 
-ci-function: check-model mutants lanes xcheck gate-rule
+ci-function: check-model mutants lanes xcheck gate-rule eco-bench
 
 ci-flow: flow-ci early
 
@@ -52,11 +53,14 @@ lanes3:
 
 # Four-state simulation: no control output is unknown after reset
 PLATFORM_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+XCHECK_RTL ?= rtl
+XCHECK_OUT ?= $(OUT)/xcheck
+
 xcheck:
-	mkdir -p $(OUT)/xcheck
-	iverilog -g2012 -s reset_xcheck_tb -o $(OUT)/xcheck/xcheck.vvp tb/reset_xcheck_tb.sv tb/models/fakeram7_256x32.sv rtl/*.sv $(PLATFORM_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v 2> $(OUT)/xcheck/build.log
-	vvp -n $(OUT)/xcheck/xcheck.vvp | tee $(OUT)/xcheck/run.log
-	grep -q '^XCHECK PASS' $(OUT)/xcheck/run.log
+	mkdir -p $(XCHECK_OUT)
+	iverilog -g2012 -s reset_xcheck_tb -o $(XCHECK_OUT)/xcheck.vvp tb/reset_xcheck_tb.sv tb/models/fakeram7_256x32.sv $(XCHECK_RTL)/*.sv $(PLATFORM_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v 2> $(XCHECK_OUT)/build.log
+	vvp -n $(XCHECK_OUT)/xcheck.vvp | tee $(XCHECK_OUT)/run.log
+	grep -q '^XCHECK PASS' $(XCHECK_OUT)/run.log
 
 # Clock-gate enable rules
 .PHONY: gate-rule
@@ -100,6 +104,7 @@ signoff: flow-handoff
 	status=0; \
 	taskset -c $(TFU_CPUS) signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(OUT)/signoff/full || status=1; \
 	$(MAKE) -k signoff-own || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 signoff-own: scan-shift xcheck gate-rule flow-check-final flow-check-clock check-views

@@ -5,9 +5,12 @@ The plan was worked through case by case before the RTL was written. Rows R1
 to R11 come from the review of the plan, S1 to S4 from a second review of the
 same plan, and S5 and S6 were found while writing the specification. S7 came
 with the first synthesis, and S8 to S10 from a review of the signed-off
-layout of run 008. The fixes are part of the specification, and the interface specification states
-what each one means at the ports. The named runs are runs of the top-level
-testbench.
+layout of run 008. Rows E1 to E4 come from the review of the plan for the
+counters_reset change of release 1.1, which kept its reviewer to the
+requirements and that plan. The fixes are part of the specification, and
+the interface specification states what each one means at the ports. The
+named runs are runs of the top-level testbench, and the counters_reset runs
+are those of the patched testbench of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +221,47 @@ testbench.
        wires as sign-off does (run 013).
      - sign-off hold of +29.6, +18.4 and +9.6 ps at SS, TT and FF in both
        modes with setup at +8.4 ps (run 014)
+   * - E1
+     - With the snapshot's reset term simply removed, the snapshot loads
+       whenever the synchronized request differs from ``cfg_ack``, also in
+       reset. The reset forces ``cfg_ack`` to 0 at one ``clk`` edge, the
+       snapshot loads the cleared counters at the next, just as a fabric
+       round copies it, and a read from e1 returns a mixture.
+     - serious
+     - The snapshot loads only in a round outside reset. The plan states
+       the gate.
+     - counters_reset runs (``rst_n`` falling at every phase of a round),
+       equivalence of the layout with the patched RTL
+   * - E2
+     - The bound e4 needs the fall of ``rst_n`` to reach the new first stage
+       within one ``hclk`` period, and the release bound assumed that the
+       fabric sees the release before the compute side's answer. With a
+       slow path the clear comes at e5, and with the acknowledge's first
+       stage clocked later the counts come one round later than
+       8 clk + 9 hclk.
+     - minor
+     - The SDC bounds the new crossing to 943 ps like the other paths from
+       ``rst_n``. The release bound is 12 clk + 13 hclk, which counts the
+       extra round.
+     - crossings and the bounds at sign-off (counters_reset configuration),
+       counters_reset runs (reads checked against both bounds)
+   * - E3
+     - A fabric reset that ends while ``counts_stale`` is still set after a
+       compute reset, or a start after scan shift, makes the first round
+       copy nothing, which the ``ahb_hresetn`` row of the interface
+       specification did not allow.
+     - minor
+     - The interface specification states the extra round. A fabric reset
+       on the flag would let an old snapshot through and is not used.
+     - counters_reset runs (a fabric reset just after a compute reset)
+   * - E4
+     - ``rst_n`` falling just before a ``clk`` edge lets a round at that
+       edge write a count that includes it, which the fabric can copy
+       before the clear, so "taken before the assertion" was untrue.
+     - minor
+     - The rule reads "taken no later than the first ``clk`` edge after
+       ``rst_n`` falls".
+     - counters_reset runs (falls at sub-cycle offsets)
 
 The outline arithmetic, the bank block and the strips within it, the pin
 counts against each edge's track pitch, the banks' pin side in R0 and MY, the

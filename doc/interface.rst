@@ -523,7 +523,9 @@ A read returns the fabric copy, which lags by about one round. The value
 covers all cycles before some ``clk`` edge that lies between 8 hclk + 4 clk
 and 2 hclk before the start of the read's data phase. Successive reads do not
 decrease except by wrapping. A read from 8 hclk + 4 clk after the last counted
-cycle returns the final count.
+cycle returns the final count. The first round after a fabric reset copies
+the snapshot of the compute side's last round before that reset, which can
+be older than this bound, and the round after it brings the bound back.
 
 AHB accesses back to back
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -579,3 +581,40 @@ specification gives the minimum lengths and their derivation.
      - as each alone
      - as each alone. At power-up both are asserted together, and after
        release SAMPLES and STALLS read 0 until traffic is counted.
+
+Counters across a compute reset (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 defines SAMPLES and STALLS in every ``hclk`` cycle across a
+compute reset, where the table above leaves them undefined. Everything else
+is as above. Let e1 be the first rising edge of ``hclk`` after ``rst_n``
+falls, e2 the next, and so on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Read whose data phase begins
+     - SAMPLES and STALLS return
+   * - before e4
+     - the value that the register held when ``rst_n`` fell, a count taken
+       no later than the first ``clk`` edge after ``rst_n`` fell and carried
+       by a later round, or 0. A value is never a mixture of two of these.
+   * - from e4 while ``rst_n`` is low, and after its release until a round
+       carries a count taken after the release
+     - 0
+   * - after that
+     - the counts since the release, as in normal operation
+
+The bound e4 allows for the synchronizer's resolution window at e1, so that
+the values may already read 0 from e3. A read whose data phase begins
+12 clk + 13 hclk after ``rst_n`` rises, or later, returns a count taken after
+the release (the synchronizer's release delay included). Both counters
+change together, at the same ``hclk`` edge. The minimum reset lengths are
+those of release 1.0.
+
+When ``ahb_hresetn`` ends while the fabric is still waiting for the counts
+after a compute reset, the first round after the fabric release copies
+nothing, so the counts arrive one round later than the ``ahb_hresetn`` row
+above states. The same holds after a scan shift until ``rst_n`` has been
+asserted.

@@ -1,0 +1,159 @@
+Counters across a compute reset (ECO plan)
+==========================================
+
+Release 1.0 leaves SAMPLES and STALLS undefined from the assertion of
+``rst_n`` until 4 clk + 4 hclk after its release. The compute reset clears
+the counter snapshot at the first ``clk`` edge after ``rst_n`` falls, and
+that edge can coincide with the ``hclk`` edge at which a fabric round copies
+the snapshot, so a read can return a mixture of old and cleared bits. A
+driver that reads both counters while one cluster's compute side is held in
+reset cannot tell such a value from a count. The change described here is
+made as an ECO on the routed database of release 1.0 and released as 1.1.
+Its name is ``counters_reset``.
+
+Behaviour
+---------
+
+Times are counted in ``hclk`` edges after the fall of ``rst_n``: e1 is the
+first rising edge of ``hclk`` after the fall, e2 the next, and so on. A read
+returns the value that the fabric register holds in its data phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Read whose data phase begins
+     - SAMPLES and STALLS return
+   * - before e4
+     - the value held before the assertion, or a count that a round
+       carried across after it (every such count was taken before the
+       assertion), or 0. Both registers come from one snapshot, and no bit
+       of either is a mixture.
+   * - from e4 until the first round that carries a count taken after the
+       release
+     - 0, through the rest of the reset, the release and the first round
+       after it
+   * - after that
+     - the counts since the release, with the lag of normal operation
+
+The bound e4 is derived as follows.
+
+* ``u_reset_sync`` clears its second stage asynchronously when ``rst_n``
+  falls, and that flop is the source of the new crossing. It is the
+  compute side's own view of its reset, so its release also follows the
+  compute side's.
+* A new ``tfu_sync`` on ``hclk`` in the fabric handshake samples it. The
+  first stage captures the reset at e1, and the second at e2. In the cycle
+  that e2 starts the fabric sees the reset, and at e3 it clears SAMPLES and
+  STALLS. A read whose data phase begins at e3 returns 0.
+* Both paths into the first stage are bounded to one ``clk`` period
+  (943 ps) without clock latency: ``rst_n`` through the asynchronous clear of
+  the second stage, by the bound that every path from ``rst_n`` has, and the
+  new crossing from the second stage's clock, by a bound of its own. The
+  fall therefore reaches the first stage less than one ``hclk`` period after
+  ``rst_n`` falls.
+* The fall can land in the first stage's resolution window at e1. The flop
+  then settles to either level, and the reset is captured at e1 or at e2,
+  so the clear comes at e3 or at e4. The same holds when the fall of the
+  second stage is delayed by the ``rst_n`` input path. This is left to
+  metastability and is acceptable: the settling time is the one that every
+  ``tfu_sync`` in the block already has, a full ``hclk`` period, and what
+  it decides is only whether the clear comes one cycle earlier. Both
+  outcomes meet the bound.
+
+After the release the counts come back within 12 clk + 13 hclk. The second
+stage of ``u_reset_sync`` rises within 3 ``clk`` edges of the rise of
+``rst_n``, and a compute round that was waiting for the release acts at the
+next ``clk`` edge. Its answer can reach the fabric before the fabric sees
+the release (the acknowledge and the release pass through separate
+synchronizers, whose clock arrivals differ), and that round then copies
+nothing while ``compute_reset`` is still high. The fabric sees the release
+within 3 ``hclk`` edges. Two handshakes of at most 4 clk + 4 hclk each
+follow: the first clears ``counts_stale`` and the second carries the new
+counts, which a read sees from the next data phase. In ``test_mode`` the
+compute side leaves reset before the second stage rises, which can cost the
+same extra round.
+
+Other registers, the compute path and every port behave as in release 1.0.
+The minimum reset lengths are unchanged: ``rst_n`` low for 8 ``hclk``
+cycles keeps the second stage low for more than two ``hclk`` periods, so
+the fabric always sees a reset.
+
+Design
+------
+
+Three changes make this.
+
+* The snapshot has no reset. It loads only in a compute round outside reset
+  (the round condition ANDed with the synchronized reset's inverse, which in
+  ``test_mode`` is ``rst_n`` itself). Removing the reset term without that
+  gate would let the snapshot load the cleared counters one ``clk`` edge
+  after ``cfg_ack`` is forced to 0, just as a fabric round may copy it. The
+  snapshot is therefore stable from the assertion until the first round
+  after the release, and a fabric round before e4 copies a stable word.
+* The fabric synchronizes the compute reset (``compute_reset``, from the new
+  ``tfu_sync``) and clears SAMPLES and STALLS while it is high. The clear
+  has priority over a round's copy.
+* The interlock. A flag, ``counts_stale``, is set while ``compute_reset``
+  is high. The first round after ``compute_reset`` falls clears the flag
+  and copies nothing. Only the next round copies the snapshot again.
+
+The interlock is needed because after the release the snapshot still holds
+a count from before the reset until the compute side answers a round, and
+because the compute reset forces ``cfg_ack`` to 0, which can look like an
+answer. The first round after ``compute_reset`` falls sees ``cfg_ack`` as it
+was after the release, since the synchronizer saw the release one edge
+before. That round flips ``cfg_req``. The fabric then waits for
+``cfg_ack`` to equal the flipped level, which happens in one of two ways.
+
+* The flipped level is 1. Only a compute round sets ``cfg_ack`` to 1, and
+  that round writes the snapshot after the release.
+* The flipped level is 0. The round that flipped saw ``cfg_ack`` at 1 after
+  the release, so a compute round after the release had already written
+  the snapshot. A new reset that forces ``cfg_ack`` to 0 leaves that
+  snapshot in place.
+
+Either way the second round copies counts taken after the release.
+
+``counts_stale`` has no fabric reset, so that a fabric reset alone behaves as
+in release 1.0. At power-up both resets are asserted together, and
+``compute_reset`` sets the flag within three ``hclk`` edges, long before the
+fabric reset ends. A fabric reset that ends while the flag is still set,
+because a compute reset ended shortly before, delays the counts by one
+round: the first round after the fabric release copies nothing. A fabric
+reset on the flag would not serve, since it would let a snapshot from
+before a compute reset be copied when the compute side was released during
+the fabric reset.
+
+Modes
+-----
+
+* In ``test_mode`` the compute side leaves reset when ``rst_n`` rises, while
+  the second stage of ``u_reset_sync`` still releases two ``clk`` edges
+  later. The fabric therefore sees the release later than the compute
+  side, so the first round after it still sees ``cfg_ack`` as it was after
+  the compute release. An answer that arrives earlier costs one round, as
+  derived above.
+* In ``shift`` the three new flops are scan flops on the ``hclk`` chain.
+  ``rst_n`` is held high while the chains shift. After a shift their
+  contents are arbitrary, and the next ``rst_n`` sets them. Until then
+  ``counts_stale`` may hold 1, which only delays the counts by one round.
+* In ``func`` the new crossing is a two-flop synchronizer from a ``clk``
+  register into ``hclk``, like the two handshake toggles.
+
+Cells and placement
+-------------------
+
+The patch is synthesized with release 1.0's settings. It adds three scan
+flops on ``hclk`` (the two synchronizer stages and ``counts_stale``) and the
+gates that feed the clear and the load of the two fabric counter registers.
+It removes the reset term from the 64 snapshot flops' inputs. Registers keep
+their names, so the changed registers are exactly the 64 snapshot flops, the
+64 fabric counter flops and the three new flops.
+
+New cells go into free sites next to the cells that they connect to: the
+synchronizer's first stage between ``u_reset_sync`` and the fabric
+handshake at the south-west corner, and the rest among the fabric counter
+flops. No cell of release 1.0 moves. The new flops join chain 16, the
+``hclk`` chain, ahead of its last flop, so the chain still does not end on a
+synchronizer's first stage.
