@@ -144,16 +144,26 @@ Modes
 Cells and placement
 -------------------
 
-The patch is synthesized with release 1.0's settings. It adds three scan
-flops on ``hclk`` (the two synchronizer stages and ``counts_stale``) and the
-gates that feed the clear and the load of the two fabric counter registers.
-It removes the reset term from the 64 snapshot flops' inputs. Registers keep
-their names, so the changed registers are exactly the 64 snapshot flops, the
-64 fabric counter flops and the three new flops.
+The patch is synthesized with release 1.0's settings. ABC maps the whole
+netlist afresh, so the changed registers are found on generic gates before
+mapping, where both versions of the RTL keep the structure of all unchanged
+logic: 131 registers, the 64 snapshot flops, the 64 fabric counter flops
+and the three new flops. Their input cones are copied from the patched
+netlist into release 1.0's final database, 467 gates and the three flops,
+and the 326 gates of the old cones that then drive nothing are removed.
+Registers keep their names.
 
-New cells go into free sites next to the cells that they connect to: the
-synchronizer's first stage between ``u_reset_sync`` and the fabric
-handshake at the south-west corner, and the rest among the fabric counter
-flops. No cell of release 1.0 moves. The new flops join chain 16, the
-``hclk`` chain, ahead of its last flop, so the chain still does not end on a
-synchronizer's first stage.
+New cells start at the mean position of the placed cells that they share a
+net with and are legalized into free sites while every cell of release 1.0
+is locked. They sit at the west edge between the request port and the
+fabric handshake, none more than 3 um from its start. The new flops join
+chain 16, the ``hclk`` chain, at the link that they lengthen least, with the
+synchronizer's first stage ahead of its second, so the chain still does not
+end on a first stage.
+
+Only the nets that the patch touched are routed again: the nets of the new
+cells, the nets that lost a load and the chain link. The global router
+routes them on the usage of all kept wires, and the detailed router keeps
+every wire that it finds. Its repair passes may still move a neighbouring
+wire. Fill goes back after routing, as in the flow, and a filler that stands
+where one of release 1.0 stood keeps its name.

@@ -152,7 +152,7 @@ eco-check-views:
 	done; \
 	exit $$status
 
-eco-own: eco-scan-shift eco-xcheck eco-check-final eco-check-clock eco-check-views
+eco-own: eco-frozen-check eco-scan-shift eco-xcheck eco-check-final eco-check-clock eco-check-views
 
 # SIGN-OFF OF THE ECO
 ECO_SIGNOFF_FLAGS ?= --record -j 8
@@ -163,3 +163,16 @@ eco-signoff: eco-handoff
 	taskset -c $(TFU_CPUS) signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --out $(OUT)/signoff/$(ECO_NAME) || status=1; \
 	$(MAKE) -k eco-own || status=1; \
 	exit $$status
+
+# FROZEN TABLE
+# The [frozen] table of the ECO's configuration names the cells that the
+# stage removed. make eco-frozen writes it from the stage's lists, and the
+# ECO's own checks fail when the committed table differs from them.
+ECO_FROZEN = signoff/jalousie_tfu_$(ECO_NAME).frozen.toml
+.PHONY: eco-frozen eco-frozen-check
+
+eco-frozen:
+	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/removed_cells.txt $(ECO_RESULTS)/removed_fill.txt $(ECO_FROZEN)
+
+eco-frozen-check:
+	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/removed_cells.txt $(ECO_RESULTS)/removed_fill.txt $(ECO_FROZEN) --check

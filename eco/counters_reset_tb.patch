@@ -324,7 +324,7 @@
        end
        next_data_valid = address_taken;
      end
-@@ -2452,6 +2658,511 @@
+@@ -2452,6 +2658,526 @@
      end
    endtask
  
@@ -365,7 +365,17 @@
 +        return;
 +      end
 +    end
-+    fail($sformatf("bench limit: no clear time for an rst_n edge from %0.3f to %0.3f ns", low_ns, high_ns));
++    fail($sformatf("bench limit: no clear time from %0.3f to %0.3f ns", low_ns, high_ns));
++  endtask
++
++  // The first clear time at least delay_ns from now. A process that resumes from a delay in the time
++  // step of a clock edge and then waits on that clock can hide the edge from the bench's other
++  // processes in Verilator. The test therefore waits on one clock after a delay set by the other clock,
++  // or by time alone, only from a clear time.
++  task automatic wait_clear(input real delay_ns);
++    real target_ns;
++    target_ns = $realtime + delay_ns;
++    wait_until_clear(target_ns, target_ns, target_ns + 1.0);
 +  endtask
 +
 +  // Fills the block that every request reads in each level under the 4 x 2 windows, then offers a
@@ -403,6 +413,7 @@
 +      end
 +    end
 +    wait_cycles(random_range(24, 48));
++    wait_clear(0.0);
 +  endtask
 +
 +  // A counter read in every address phase, chosen at the edge that starts it. Reads mostly alternate
@@ -488,9 +499,9 @@
 +      end
 +      wait_until_clear(end_ns + 0.001, end_ns + 0.001, end_ns + 0.3);
 +    end else begin
++      // Both counts are read at the edge itself, since the clock processes count an edge as they make it
 +      while (clk_edges < pulse_clk_start + 16 || hclk_edges < pulse_hclk_start + longint'(hclk_cycles)) begin
 +        @(posedge clk or posedge hclk);
-+        #(0.001);
 +      end
 +      wait_until_clear($realtime + 0.05 + 0.3 * real'(random_range(0, 100)) / 100.0, $realtime, $realtime + 0.5);
 +    end
@@ -524,10 +535,10 @@
 +      wait_counting();
 +      stop_traffic();
 +      wait_idle();
-+      #(2.0 * counter_lag_max_ns);
++      wait_clear(2.0 * counter_lag_max_ns);
 +      counters_reset_anywhere(1'b0);
 +      counters_reset_release(index < 4 ? 8 : 16 + 12 * (index - 4), index % 2 == 1);
-+      #(count_return_ns + 2.0 * counter_lag_max_ns);
++      wait_clear(count_return_ns + 2.0 * counter_lag_max_ns);
 +    end
 +
 +    // Mid-traffic at random points
@@ -616,7 +627,7 @@
 +      if (index % 2 == 0) begin
 +        stop_traffic();
 +        wait_idle();
-+        #(2.0 * counter_lag_max_ns);
++        wait_clear(2.0 * counter_lag_max_ns);
 +      end
 +      @(posedge hclk);
 +      ahb_reset_left = 8;
@@ -625,7 +636,7 @@
 +                       edge_ns + DRIVE_NS + 0.005, edge_ns + HCLK_PERIOD_NS);
 +      counters_reset_fall(index % 2 == 1);
 +      counters_reset_release(8, index % 4 >= 2);
-+      #(count_return_ns + 2.0 * counter_lag_max_ns);
++      wait_clear(count_return_ns + 2.0 * counter_lag_max_ns);
 +      ahb_write(CLAMP0, 32'h00000103);
 +      ahb_write(CLAMP1, 32'h00000103);
 +      enable_port();
@@ -680,9 +691,11 @@
 +    bit hidden;
 +    int spanning;
 +    power_up();
++    wait_clear(0.0);
 +    ahb_write(CLAMP0, 32'h00000103);
 +    ahb_write(CLAMP1, 32'h00000103);
 +    enable_port();
++    wait_clear(0.0);
 +    count_return_ns = 12.0 * period_ns + 13.0 * HCLK_PERIOD_NS;
 +    fabric_round_ns = 4.0 * period_ns + 4.0 * HCLK_PERIOD_NS;
 +    counters_across_reset = 1'b1;
@@ -694,7 +707,7 @@
 +
 +    // Four phase relations of the clocks, the last in test_mode, where rst_n bypasses the synchronizer.
 +    // The lengthened hclk cycle falls where the counts stand still. rst_n is high as test_mode rises,
-+    // so the change takes effect at the next compute reset.
++    // so the change takes effect at the next compute reset. test_mode changes clear of both clocks' edges.
 +    for (int relation = 0; relation < 4; relation++) begin
 +      if (relation > 0) begin
 +        hclk_stretch_ns = 0.389;
@@ -702,10 +715,11 @@
 +          @(posedge hclk);
 +        end
 +      end
++      wait_clear(0.0);
 +      test_mode = relation == 3;
 +      $display("INFO hclk offset %0.3f ns, test_mode %0d", hclk_offset_ns, test_mode);
 +      counters_reset_cases();
-+      #(2.0 * counter_lag_max_ns);
++      wait_clear(2.0 * counter_lag_max_ns);
 +    end
 +
 +    // test_mode falls a few cycles into one more compute reset, whose release then goes through the synchronizer
@@ -714,7 +728,7 @@
 +    join_none
 +    wait_counting();
 +    counters_reset_anywhere(1'b1);
-+    wait_cycles(4);
++    wait_clear(4.0 * period_ns);
 +    test_mode = 1'b0;
 +    counters_reset_release(8, 1'b0);
 +
@@ -722,10 +736,11 @@
 +      counter_traffic();
 +    join_none
 +    wait_counting();
-+    #(count_return_ns + 2.0 * counter_lag_max_ns);
++    wait_clear(count_return_ns + 2.0 * counter_lag_max_ns);
 +    counter_streaming = 1'b0;
 +    stop_traffic();
 +    wait_idle();
++    wait_clear(0.0);
 +    while (counter_stream_last_id == 32'h7fffffff || ahb_completed <= counter_stream_last_id) begin
 +      @(posedge hclk);
 +    end
@@ -836,7 +851,7 @@
    // VECTORS
  
    task automatic run_vector_file(input string name);
-@@ -2636,6 +3347,41 @@
+@@ -2636,6 +3362,41 @@
      last_reset_ns = 0.0;
      result_before_known = 1'b0;
      counter_reads_checked = 0;
@@ -878,7 +893,7 @@
      max_single_latency = 0;
      max_blended_latency = 0;
      window_results = 0;
-@@ -2703,6 +3449,7 @@
+@@ -2703,6 +3464,7 @@
        run_monitor();
        run_drivers();
        run_ahb();
@@ -886,7 +901,7 @@
      join_none
  
      case (test_name)
-@@ -2714,6 +3461,7 @@
+@@ -2714,6 +3476,7 @@
        "resets": test_resets();
        "ahb": test_ahb();
        "counters": test_counters();

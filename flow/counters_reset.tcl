@@ -257,38 +257,17 @@ foreach inst $added {
 puts "ECO: largest move in legalization [expr {$worst / 1000.0}] um"
 
 # FILL
-# The flow's filler placement fills the rows again. A filler that stands
-# where one of release 1.0 stood, of the same cell, takes that filler's name,
-# so that only the fill around the new cells is new.
-filler_placement $::env(FILL_CELLS)
-check_placement
-set old_fill [dict create]
+# The fill goes back after routing, as in the flow, because the router
+# would otherwise judge every decap of the block against wires that it never
+# saw them beside. Release 1.0's fill is written down for that step.
+set file [open $::env(RESULTS_DIR)/fill_before.txt w]
 dict for {name entry} $fillers {
-  dict set old_fill $entry $name
+  puts $file [list $name {*}$entry]
 }
-set fill {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    $inst rename "counters_reset_fill_[llength $fill]"
-    lappend fill $inst
-  }
-}
-set kept_fill 0
-foreach inst $fill {
-  set key [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $old_fill $key]} {
-    $inst rename [dict get $old_fill $key]
-    dict unset old_fill $key
-    incr kept_fill
-  }
-}
-puts "ECO: [dict size $fillers] fillers before, [llength $fill] after, $kept_fill of them unchanged"
+close $file
 set file [open $::env(RESULTS_DIR)/removed_cells.txt w]
 foreach name [lsort $removed] {
   puts $file "gate $name"
-}
-foreach name [lsort [dict values $old_fill]] {
-  puts $file "fill $name"
 }
 close $file
 

@@ -17,49 +17,49 @@ read_sdc $::env(TFU_SDC)
 set_propagated_clock [all_clocks]
 
 # TOUCHED PATHS
-# The changed and new registers' data pins and the scan inputs that the new
-# flops feed or take. Their hold is held to the flow's ECO margin, so that
-# sign-off keeps 6 ps for the chip's flat timing.
+# The changed and new registers' data and scan inputs. Their hold is held to
+# the flow's ECO margin, so that sign-off keeps 6 ps for the chip's flat
+# timing, and their setup must not be negative.
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 set endpoints {}
 foreach entry $eco_registers {
-  lassign $entry base name
-  set inst [lindex [lsearch -all -inline -glob [lmap i [$block getInsts] {$i getName}] "$base\$*"] 0]
-  if {$inst eq ""} {
-    set inst $name
+  set cells [get_cells "[string map {[ ? ] ?} [lindex $entry 0]]\$*"]
+  if {[llength $cells] != 1} {
+    utl::error FLW 750 "[lindex $entry 0] matches [llength $cells] cells"
   }
-  lappend endpoints [get_pins "[string map {[ \\[ ] \\]} $inst]/D"]
-  lappend endpoints [get_pins "[string map {[ \\[ ] \\]} $inst]/SI"]
-}
-foreach corner $::env(CORNERS) {
-  foreach delay {min max} {
-    set worst [sta::worst_slack_cmd $delay]
-    puts "ECO: $corner worst $delay slack over the block [format %.1f [sta::time_sta_ui $worst]] ps"
-  }
+  lappend endpoints {*}[get_pins -of_objects $cells -filter "name == D || name == SI"]
 }
 set margin $::env(TFU_ECO_HOLD_MARGIN)
 set short {}
-foreach pin [concat {*}$endpoints] {
+set worst_hold {}
+set worst_setup {}
+foreach pin $endpoints {
   foreach corner $::env(CORNERS) {
-    set path [find_timing_paths -to $pin -path_delay min -corner $corner]
-    if {$path eq ""} {
-      continue
+    foreach {delay kind} {min hold max setup} {
+      set path [find_timing_paths -to $pin -path_delay $delay -corner $corner]
+      if {$path eq ""} {
+        continue
+      }
+      set slack [get_property $path slack]
+      if {$kind eq "hold" && ($worst_hold eq {} || $slack < [lindex $worst_hold 0])} {
+        set worst_hold [list $slack [get_full_name $pin] $corner]
+      }
+      if {$kind eq "setup" && ($worst_setup eq {} || $slack < [lindex $worst_setup 0])} {
+        set worst_setup [list $slack [get_full_name $pin] $corner]
+      }
+      if {($kind eq "hold" && $slack < $margin) || ($kind eq "setup" && $slack < 0)} {
+        lappend short "[get_full_name $pin] $kind $corner [format %.1f $slack]"
+      }
     }
-    set slack [sta::time_sta_ui [get_property $path slack]]
-    if {$slack < $margin} {
-      lappend short "[get_full_name $pin] $corner [format %.1f $slack]"
-    }
-  }
-  set path [find_timing_paths -to $pin -path_delay max]
-  if {$path ne "" && [sta::time_sta_ui [get_property $path slack]] < 0} {
-    lappend short "[get_full_name $pin] setup [format %.1f [sta::time_sta_ui [get_property $path slack]]]"
   }
 }
+puts "ECO: [llength $endpoints] touched endpoints, worst hold [lindex $worst_hold 0] ps at [lindex $worst_hold 1] ([lindex $worst_hold 2]), worst setup [lindex $worst_setup 0] ps at [lindex $worst_setup 1] ([lindex $worst_setup 2])"
 puts "ECO: [llength $short] touched endpoints under a hold margin of $margin ps or with negative setup"
 foreach line $short {
   puts "  $line"
 }
-report_checks -path_delay min -through [concat {*}$endpoints] -group_path_count 5 -format end
-report_checks -path_delay max -through [concat {*}$endpoints] -group_path_count 5 -format end
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

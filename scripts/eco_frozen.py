@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Usage: eco_frozen.py REMOVED_CELLS.txt OUT.toml [--check]
+# Usage: eco_frozen.py REMOVED_CELLS.txt REMOVED_FILL.txt OUT.toml [--check]
 #
 # Writes the [frozen] table of the counters_reset sign-off configuration from
 # the list of release 1.0 cells that the ECO stage removed. With --check it
@@ -7,7 +7,7 @@
 # difference, so that the exceptions never drift from what the stage did.
 import sys
 
-HEADER = """# Written by scripts/eco_frozen.py from the ECO stage's removed_cells.txt
+HEADER = """# Written by scripts/eco_frozen.py from the ECO stage's lists of removed cells
 # (make eco-frozen). The ECO starts from release 1.0's final database, and
 # ports, pins and their order, the outline, every placed cell and the clock
 # tree stay as they were, except for the cells named here.
@@ -18,15 +18,16 @@ reason = "the three new flops are the patch's registers and add sinks to the hcl
 """
 
 
-def table(removed_path):
+def table(removed_paths):
     gates = []
     fills = []
-    for line in open(removed_path):
+    lines = [line for path in removed_paths for line in open(path)]
+    for line in lines:
         words = line.split()
         if not words:
             continue
         if len(words) != 2 or words[0] not in ("gate", "fill"):
-            sys.exit(f"ECO FROZEN FAIL: cannot read '{line.rstrip()}' in {removed_path}")
+            sys.exit(f"ECO FROZEN FAIL: cannot read '{line.rstrip()}' in {' '.join(removed_paths)}")
         (gates if words[0] == "gate" else fills).append(words[1])
     names = ["u_handshake_fabric.counts_stale*", "u_handshake_fabric.u_release_sync.*"]
     names += sorted(gates) + sorted(fills)
@@ -35,9 +36,9 @@ def table(removed_path):
 
 
 def main():
-    removed_path, out_path = sys.argv[1:3]
-    text = table(removed_path)
-    if "--check" in sys.argv[3:]:
+    cells_path, fill_path, out_path = sys.argv[1:4]
+    text = table([cells_path, fill_path])
+    if "--check" in sys.argv[4:]:
         if open(out_path).read() != text:
             sys.exit(f"ECO FROZEN FAIL: {out_path} differs from the cells that the ECO stage removed; run make eco-frozen")
         print(f"ECO FROZEN PASS: {out_path} names the cells that the ECO stage removed")

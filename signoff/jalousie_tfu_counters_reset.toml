@@ -1,4 +1,4 @@
-include = "signoff/jalousie_tfu.limits.toml"
+include = ["signoff/jalousie_tfu.limits.toml", "signoff/jalousie_tfu_counters_reset.frozen.toml"]
 name = "jalousie_tfu-$variant"
 design = "build/counters_reset/design.json"
 patience = 4
@@ -109,6 +109,24 @@ reason = "scan_en changes only between shift and capture, never while hclk captu
 module = "tfu_rotate"
 text = ["assign channels[bank] = pass ?"]
 reason = "a beat has a second pass only at LANES = 2 and 3, where make lanes runs the bench. At the built LANES = 4 the beat sequencer ties beat_pass to 0, so the arm for pass 1 cannot be reached"
+
+# ECO TARGETS
+# No cell of release 1.0 moves. The cells added are the patch's three flops,
+# its 467 gates and the fill around them, and the cells removed are the 326
+# gates of the old cones and the fill that stood where the new cells stand.
+# Hold keeps 6 ps at every corner and mode for the chip's flat timing, where
+# hold inside a block reads 4 to 6 ps worse.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
 
 # FAULTS
 # The patched RTL without the clear of the fabric copies, and without the
