@@ -94,7 +94,9 @@ scan-shift: scan-description
 # scan shift simulation, the four-state reset simulation, the floorplan, pin,
 # scan and SLVT checks on the final layout, the clock-tree check at each
 # corner, and the check of the hand-off LEF and Liberty views against the
-# layout. Every part runs, and the target fails if any part failed.
+# layout. It then builds the counters_reset ECO on release 1.0's final
+# database and signs it off with its own checks (eco/counters_reset.mk).
+# Every part runs, and the target fails if any part failed.
 .PHONY: signoff signoff-own
 
 # The run records its figures in runs/signoff.csv, which is then committed.

@@ -161,9 +161,13 @@ chain 16, the ``hclk`` chain, at the link that they lengthen least, with the
 synchronizer's first stage ahead of its second, so the chain still does not
 end on a first stage.
 
-Only the nets that the patch touched are routed again: the nets of the new
-cells, the nets that lost a load and the chain link. The global router
-routes them on the usage of all kept wires, and the detailed router keeps
-every wire that it finds. Its repair passes may still move a neighbouring
-wire. Fill goes back after routing, as in the flow, and a filler that stands
-where one of release 1.0 stood keeps its name.
+The global router routes only the nets that the patch touched (the nets of
+the new cells, the nets that lost a load and the chain link), on the usage
+of all kept wires, and every other net keeps release 1.0's global route.
+The plan was to route only those nets in detail too. The detailed router's
+repair passes rip up kept nets beside the new wires, and they stopped on a
+kept net's scan pin without an access point (DRT-1231) in each of three
+attempts (run 021). So the block is routed again in detail on its guides,
+as the flow's post-route repair does after a change, and this target is
+missed. Fill goes back after routing, as in the flow, and a filler that
+stands where one of release 1.0 stood keeps its name.

@@ -55,8 +55,6 @@ eco-cones: eco-synth flow-synth
 # The ECO starts from release 1.0's final database. The first session copies
 # the cones in, places, stitches and routes the touched nets, and the second
 # times the result on its own extraction and fills it.
-# A detailed route that stops on a pin without an access point (DRT-1231)
-# is run again with that pin's net routed afresh, up to six times.
 ECO_LOGS = $(TFU_WORK)/logs/asap7/jalousie_tfu/$(ECO_NAME)
 
 eco-layout: eco-cones flow-eco
@@ -64,17 +62,7 @@ eco-layout: eco-cones flow-eco
 	cp $(TFU_FINAL)/6_1_fill.sdc $(ECO_RESULTS)/7_0_start.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/counters_reset.tcl RUN_LOG_NAME_STEM=7_1_place \
 	  TFU_ECO_CONES=$(ECO_OUT)/cones.tcl TFU_SCAN_CHAINS=$(TFU_RESULTS)/scan_chains.txt
-	rm -f $(ECO_RESULTS)/reroute_pins.txt
-	for attempt in 1 2 3 4 5 6; do \
-	  if $(ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/counters_reset_route.tcl RUN_LOG_NAME_STEM=7_2_route_$$attempt; then \
-	    break; \
-	  fi; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOGS)/7_2_route_$$attempt.log | head -n 1); \
-	  if [ -z "$$pin" ] || [ $$attempt = 6 ]; then \
-	    exit 1; \
-	  fi; \
-	  echo "$$pin" >> $(ECO_RESULTS)/reroute_pins.txt; \
-	done
+	$(ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/counters_reset_route.tcl RUN_LOG_NAME_STEM=7_2_route
 	cp $(ECO_SRC)/constraints/jalousie_tfu.sdc $(ECO_RESULTS)/7_2_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/counters_reset_timing.tcl RUN_LOG_NAME_STEM=7_3_timing \
 	  TFU_ECO_CONES=$(ECO_OUT)/cones.tcl TFU_SDC=$(ECO_SRC)/constraints/jalousie_tfu.sdc TFU_ECO_HOLD_MARGIN=14
@@ -172,7 +160,7 @@ ECO_FROZEN = signoff/jalousie_tfu_$(ECO_NAME).frozen.toml
 .PHONY: eco-frozen eco-frozen-check
 
 eco-frozen:
-	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/removed_cells.txt $(ECO_RESULTS)/removed_fill.txt $(ECO_FROZEN)
+	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/removed_cells.txt $(ECO_FROZEN)
 
 eco-frozen-check:
-	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/removed_cells.txt $(ECO_RESULTS)/removed_fill.txt $(ECO_FROZEN) --check
+	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/removed_cells.txt $(ECO_FROZEN) --check

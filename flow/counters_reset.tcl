@@ -350,12 +350,10 @@ dict for {chain clock} $chain_clocks {
 close $file
 puts "ECO: [llength $ordered] flops joined chain 16 ahead of [$next getName]"
 
-# ROUTING
-# Only the nets that the patch touched are routed again. Their old wires
-# go, and the global router routes every net without wires on the usage of
-# the others. The detailed router keeps the wires that it finds and routes
-# the rest. Its repair passes may still move a neighbour's wire, which needs
-# that net's guides, so no guide is cleared.
+# GLOBAL ROUTING
+# The nets that the patch touched lose their wires, and the global router
+# routes every net without wires on the usage of the others. All other nets
+# keep release 1.0's global routes as their guides.
 foreach inst [concat $added] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {

@@ -42,7 +42,7 @@ foreach pin $endpoints {
       if {$path eq ""} {
         continue
       }
-      set slack [get_property $path slack]
+      set slack [get_property [lindex $path 0] slack]
       if {$kind eq "hold" && ($worst_hold eq {} || $slack < [lindex $worst_hold 0])} {
         set worst_hold [list $slack [get_full_name $pin] $corner]
       }
@@ -61,5 +61,9 @@ foreach line $short {
   puts "  $line"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# RESULT
+# A database written after extraction gave a GDS without two of its M2
+# shapes (run 021, as in the flow's post-route repair), so the routed
+# database goes on as the router wrote it.
+file copy -force $::env(RESULTS_DIR)/7_2_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
