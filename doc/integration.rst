@@ -345,3 +345,25 @@ This is release 1.0, built from commit f8bdfd1 in run 020. ``make signoff``
 on a clean checkout gave SIGNOFF PASS, the project's own checks passed, the
 view check among them, and ``signoff run --release`` passed with nothing
 open. The release note lists what was not run and the known weaknesses.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour: SAMPLES and STALLS are defined in every
+``hclk`` cycle across a compute reset, as the interface specification's
+section on counters across a compute reset states. It is made as an ECO on
+release 1.0's routed database, and a chip that integrated 1.0 sees these
+differences.
+
+* Ports, pins, pin order, outline and the placement of every 1.0 cell are
+  unchanged. The supply mesh and the clock trees are unchanged, with three
+  new flops on the ``hclk`` tree.
+* Chain 16 has 120 flops instead of 117. Chains 0 to 15 are unchanged. The
+  new chain description gives the order.
+* The compute reset's release now also enters the ``hclk`` domain through a
+  two-flop synchronizer inside the block. No constraint between the two
+  clocks is needed at the chip level.
+* The minimum reset lengths are unchanged.
+
+Release 1.1 has not been released yet. Run 021 built it on a rebuilt 1.0
+database, and its figures are in that run's record.

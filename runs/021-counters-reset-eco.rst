@@ -68,3 +68,69 @@ Timing of the touched endpoints (the ECO stage's own extraction)::
 
    ECO: 262 touched endpoints, worst hold 13.1 ps at u_handshake_compute.snapshot_stalls[22]$_SDFFE_PP0P_/SI (fast),
    worst setup 187.6 ps at u_handshake_compute.snapshot_stalls[24]$_SDFFE_PP0P_/SI (slow)
+
+The committed stage (8 threads) then routed the same placement again. It
+gave the same wire length (198,339 um) and via count (341,793) as the
+development run on 6 threads, and it is the layout that was signed off.
+
+Sign-off
+--------
+
+``signoff run signoff/jalousie_tfu_counters_reset.toml --record`` on that
+layout, on 8 pinned cores::
+
+   PASS  frozen       7 of 7 items passed, 106 s
+   PASS  equiv        6 of 6 items passed, 533 s
+   PASS  faults       2 of 2 items passed, 134 s
+   OPEN  goals        13 of 14 items passed, 0 s
+           fail nets_rerouted: 17098 (at most 677) [open: ...]
+   SIGNOFF OPEN jalousie_tfu-counters_reset (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, record
+
+Every other check passed: bench (16 runs, counters_reset among them),
+coverage, mutants (29 of 30 and 20 of 20; the survivor is lane 3's
+level-gate enable, as in release 1.0), gatesim, equivalence with the
+patched netlist, rtl, structure, crossings with the new synchronizer,
+placement, routing, DRC, LVS, timing in both modes at every corner, power
+and IR. Both planted faults (the patch without its clear, and without its
+interlock) failed the patched bench. ``make eco-own`` passed: the frozen
+table against the stage's list, the scan shift through all 17 chains of the
+ECO netlist with the flow's list and with the traced description (chain 16
+now 120 flops), the four-state reset simulation on the patched RTL, the
+floorplan and scan checks (SLVT 4,825 of 35,162 cells, 13.7%), the
+clock-tree check at SS, TT and FF, and the view check at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 020)
+     - counters_reset (run 021)
+   * - Setup slack, SS (``func``)
+     - +13.6 ps (estimate)
+     - +10.5 ps (estimate)
+   * - Hold slack, SS / TT / FF
+     - +29.9 / +20.1 / +11.5 ps
+     - +30.7 / +19.6 / +8.0 ps
+   * - ``clk`` global skew, SS / TT / FF (clock-tree check)
+     - 64.4 / 50.4 / 44.2 ps
+     - 63.5 / 50.4 / 45.4 ps
+   * - Port-register skew (sign-off)
+     - 22.6 ps
+     - 23.5 ps
+   * - Cells placed
+     - 35,018
+     - 35,162 (470 added, 326 removed, none moved or resized)
+   * - Nets routed again
+     - \-
+     - 17,098 (677 touched by the patch)
+   * - IR drop VDD, power
+     - 1.99%, 69.0 mW (estimates)
+     - 1.98%, 69.0 mW (estimates)
+
+The hold margin at FF fell by 3.5 ps when the block was routed again, and
+stays above the 6 ps that the block keeps for the chip.
+
+Not done in this run: a clean build from a fresh clone of ``make signoff``,
+which now builds both configurations, and the release run of 1.1 with its
+views and ``--release``. The nets-rerouted goal is open in
+``signoff/pending``.

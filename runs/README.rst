@@ -223,3 +223,13 @@ last recorded sign-off, written by ``signoff run --record``, and
      - 0
      - 4,833
      - :doc:`020-release-1.0`
+   * - 021
+     - 936e017
+     - counters_reset ECO on a rebuilt release 1.0 database: cone copy, placement, scan, routing again on the guides; SIGNOFF OPEN (nets routed again)
+     - +10.5
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 4,844
+     - :doc:`021-counters-reset-eco`

@@ -17,3 +17,21 @@ jalousie_tfu,setup_slack_ns,0.013573
 jalousie_tfu,synth_cells,29412
 jalousie_tfu,timed_endpoints,16175
 jalousie_tfu,wire_length_um,195943
+jalousie_tfu-counters_reset,bench_blended_clocks_per_sample,4
+jalousie_tfu-counters_reset,bench_blended_latency_cycles,15
+jalousie_tfu-counters_reset,bench_bus_latency_cycles,2
+jalousie_tfu-counters_reset,bench_single_clocks_per_sample,2
+jalousie_tfu-counters_reset,bench_single_latency_cycles,13
+jalousie_tfu-counters_reset,cell_area_um2,4843.52
+jalousie_tfu-counters_reset,core_area_um2,12541.1
+jalousie_tfu-counters_reset,die_area_um2,13548.9
+jalousie_tfu-counters_reset,excepted_endpoints,748
+jalousie_tfu-counters_reset,exceptions,16
+jalousie_tfu-counters_reset,hold_slack_ns,0.007969
+jalousie_tfu-counters_reset,max_delays_ns,10.943
+jalousie_tfu-counters_reset,period_ns,0.943
+jalousie_tfu-counters_reset,power_mw,68.9881
+jalousie_tfu-counters_reset,setup_slack_ns,0.010453
+jalousie_tfu-counters_reset,synth_cells,29402
+jalousie_tfu-counters_reset,timed_endpoints,16188
+jalousie_tfu-counters_reset,wire_length_um,198340

@@ -121,6 +121,20 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_added"
+max = 470
+
+[[goal]]
+figure = "cells_removed"
+max = 326
+
+# The 677 nets of the new cells, the nets that lost a load and the chain
+# link are all that the patch needs routed again.
+[[goal]]
+figure = "nets_rerouted"
+max = 677
+
+[[goal]]
 figure = "hold_slack_ns"
 min = 0.006
 

@@ -46,6 +46,15 @@ rebuild 1.0 as before. Its sign-off configuration is
 `[frozen]` table and its own goals. Run 021 built the ECO on a rebuilt 1.0
 database; no clean release run of 1.1 has been made yet.
 
+In run 021 the ECO's sign-off gave SIGNOFF OPEN: 29 checks passed, frozen
+and equivalence among them, and one goal is open. The patch added 470 cells
+(three flops and 467 gates) and removed 326, and no cell of 1.0 moved.
+Routing only the 677 nets that the patch touched stopped three times on a
+kept net's scan pin (DRT-1231), so the block was routed again on its guides
+and 17,098 nets changed; that goal stands in `signoff/pending`. Setup at SS
+was +10.5 ps (estimate) and hold +30.7, +19.6 and +8.0 ps at SS, TT and FF,
+and every project check passed on the ECO layout.
+
 ## RTL freeze
 
 The RTL is frozen at commit 1bfc3d7. At 54% starting utilization, with the
@@ -223,7 +232,10 @@ Notes on the checks:
 - The banks have no built-in memory test and are in no scan chain. The
   chip's memory test can reach them only through the fill and request
   ports, as the integration notes say.
-- `signoff/pending` is empty, so nothing is entered as accepted.
+- `signoff/pending` holds one row, the counters_reset ECO's goal of
+  routing only the nets that the patch touched, missed in three attempts
+  (run 021).
+- Release 1.1 has no clean build and no release run yet.
 
 ## Known weaknesses
 
