@@ -164,10 +164,25 @@ end on a first stage.
 The global router routes only the nets that the patch touched (the nets of
 the new cells, the nets that lost a load and the chain link), on the usage
 of all kept wires, and every other net keeps release 1.0's global route.
-The plan was to route only those nets in detail too. The detailed router's
-repair passes rip up kept nets beside the new wires, and they stopped on a
-kept net's scan pin without an access point (DRT-1231) in each of three
-attempts (run 021). So the block is routed again in detail on its guides,
-as the flow's post-route repair does after a change, and this target is
-missed. Fill goes back after routing, as in the flow, and a filler that
-stands where one of release 1.0 stood keeps its name.
+The detailed router then routes those nets and keeps every other wire, with
+one exception. When one of its repair passes rips up a net inside a worker,
+the router finds the net's pins from the points where the net's wires end
+on them, and needs an access point of each such pin inside the worker's
+box. Release 1.0's routing was made in other workers, and some of its wires
+end on a pin right on a line of the global-routing grid, a few nanometres
+from the via that reaches the pin in the next grid cell. Ripped up on the
+near side of that line, such a net stops the router with DRT-1231, as it did
+in each of three attempts in run 021, on the scan pins of kept flops.
+``scripts/eco_route_risk.py`` lists the kept nets with a wire that ends on
+one of their pins in a grid cell holding neither the pin's preferred access
+point nor a via of the net on that pin. It lists 286 nets, among them the
+three nets on which run 021 stopped, and the stage routes them afresh with
+the touched nets. The repair passes also move kept wires beside the new
+ones. In run 022 sign-off counted 1,416 nets routed again: the 677 touched
+nets, the nets of the 326 removed gates, whose wires go with them, 219 of
+the 286 listed nets (the others came out as before) and 198 kept nets that
+the repair passes moved. The plan's target of 677 is therefore missed by
+the 417 nets that the router needs, and the ECO's goal is set to run 022's
+count, which the stage repeats at its fixed thread count. Fill goes back
+after routing, as in the flow, and a filler that stands where one of
+release 1.0 stood keeps its name.

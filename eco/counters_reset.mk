@@ -53,8 +53,11 @@ eco-cones: eco-synth flow-synth
 
 # LAYOUT
 # The ECO starts from release 1.0's final database. The first session copies
-# the cones in, places, stitches and routes the touched nets, and the second
-# times the result on its own extraction and fills it.
+# the cones in, places, stitches and routes the touched nets globally. A
+# script then lists the kept nets that the detailed router could not take up
+# again, and the second session routes the touched and listed nets in detail
+# and fills the rows. The third times the touched endpoints on its own
+# extraction.
 ECO_LOGS = $(TFU_WORK)/logs/asap7/jalousie_tfu/$(ECO_NAME)
 
 eco-layout: eco-cones flow-eco
@@ -62,6 +65,9 @@ eco-layout: eco-cones flow-eco
 	cp $(TFU_FINAL)/6_1_fill.sdc $(ECO_RESULTS)/7_0_start.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/counters_reset.tcl RUN_LOG_NAME_STEM=7_1_place \
 	  TFU_ECO_CONES=$(ECO_OUT)/cones.tcl TFU_SCAN_CHAINS=$(TFU_RESULTS)/scan_chains.txt
+	taskset -c $(TFU_CPUS) openroad -python -exit $(ROOT)/scripts/eco_route_risk.py $(ECO_RESULTS)/7_1_place.odb \
+	  $(ECO_RESULTS)/touched_nets.txt $(ECO_RESULTS)/access_risk_nets.txt 2>&1 | tee $(ECO_LOGS)/7_1_access_risk.log
+	grep -q '^ECO: .* nets end a wire' $(ECO_LOGS)/7_1_access_risk.log
 	$(ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/counters_reset_route.tcl RUN_LOG_NAME_STEM=7_2_route
 	cp $(ECO_SRC)/constraints/jalousie_tfu.sdc $(ECO_RESULTS)/7_2_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/counters_reset_timing.tcl RUN_LOG_NAME_STEM=7_3_timing \

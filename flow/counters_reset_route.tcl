@@ -3,19 +3,31 @@ load_design 7_1_place.odb 7_0_start.sdc
 set block [ord::get_db_block]
 
 # DETAILED ROUTING
-# The nets that the patch touched have their new global routes, and every
-# other net keeps release 1.0's guides. Routing only the touched nets and
-# keeping all other wires stopped three times in run 021: the detailed
-# router's repair passes rip up kept nets beside the new wires, and stopped
-# on a kept net's scan pin without an access point (DRT-1231), again after
-# that net and then every scan-enable net were routed afresh. So every
-# signal wire is dropped and the block is routed again on its guides, as
-# the flow's own post-route repair does after a change.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+# The nets that the patch touched have no wires and are routed on their new
+# global routes. Every other net keeps release 1.0's wires, except the kept
+# nets that scripts/eco_route_risk.py lists: their wires end on a pin in a
+# global-routing cell without an access point of that pin, and the detailed
+# router stops (DRT-1231) when a repair pass rips such a net up there. It
+# did so three times in run 021, on the scan pins of kept flops. Those nets
+# are routed afresh too.
+set at_risk 0
+set file [open $::env(RESULTS_DIR)/access_risk_nets.txt]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  set name [lindex [split $line " "] 0]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 744 "net $name of the access-point list is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr at_risk
   }
 }
+close $file
+puts "ECO: $at_risk kept nets routed afresh for want of an access point"
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
