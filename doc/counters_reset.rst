@@ -162,8 +162,12 @@ synchronizer's first stage ahead of its second, so the chain still does not
 end on a first stage.
 
 The global router routes only the nets that the patch touched (the nets of
-the new cells, the nets that lost a load and the chain link), on the usage
-of all kept wires, and every other net keeps release 1.0's global route.
+the new cells, the nets that lost a load, the chain link and the clock leaf
+net of a new flop), on the usage of all kept wires, and every other net
+keeps release 1.0's global route. A clock leaf net is touched because the
+detailed router leaves a net that keeps its wires as it is, and a new clock
+pin on it stayed open in the first run of this stage.
+
 The detailed router then routes those nets and keeps every other wire, with
 one exception. When one of its repair passes rips up a net inside a worker,
 the router finds the net's pins from the points where the net's wires end
@@ -178,11 +182,12 @@ one of their pins in a grid cell holding neither the pin's preferred access
 point nor a via of the net on that pin. It lists 286 nets, among them the
 three nets on which run 021 stopped, and the stage routes them afresh with
 the touched nets. The repair passes also move kept wires beside the new
-ones. In run 022 sign-off counted 1,416 nets routed again: the 677 touched
-nets, the nets of the 326 removed gates, whose wires go with them, 219 of
-the 286 listed nets (the others came out as before) and 198 kept nets that
-the repair passes moved. The plan's target of 677 is therefore missed by
-the 417 nets that the router needs, and the ECO's goal is set to run 022's
-count, which the stage repeats at its fixed thread count. Fill goes back
-after routing, as in the flow, and a filler that stands where one of
-release 1.0 stood keeps its name.
+ones. In run 022 sign-off counted 1,419 nets routed again. By net, they
+are the 678 touched nets, the nets of the 326 removed gates, whose wires go
+with them, 219 of the 286 listed nets (the others came out as before) and
+200 kept nets that the repair passes moved. The plan's target of the
+touched nets alone is therefore missed by about 419 nets that the router
+needs, and the ECO's goal is set to run 022's count, which the stage
+repeats at its fixed thread count. Fill goes back after routing, as in the
+flow, and a filler that stands where one of release 1.0 stood keeps its
+name.

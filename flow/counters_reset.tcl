@@ -353,10 +353,12 @@ puts "ECO: [llength $ordered] flops joined chain 16 ahead of [$next getName]"
 # GLOBAL ROUTING
 # The nets that the patch touched lose their wires, and the global router
 # routes every net without wires on the usage of the others. All other nets
-# keep release 1.0's global routes as their guides.
+# keep release 1.0's global routes as their guides. The clock leaf nets of
+# the new flops are touched too: the detailed router leaves a net that keeps
+# its wires as it is, and a new clock pin on it would stay open (run 022).
 foreach inst [concat $added] {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
       touch [$iterm getNet]
     }
   }

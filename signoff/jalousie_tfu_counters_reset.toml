@@ -128,18 +128,19 @@ max = 470
 figure = "cells_removed"
 max = 326
 
-# Nets routed again: the 677 nets that the patch touches (the new cells'
-# nets, the nets that lost a load and the chain link) and the nets of the 326
-# removed gates, whose wires go with them; then 286 kept nets whose wires end
-# on a pin away from its access points, which the detailed router cannot
-# take up again in an incremental run (DRT-1231) and so routes afresh, and
-# the kept nets that its repair passes move beside the new wires. Run 022
-# counted 1,416 in all, of which the router's own needs are 417 (219 of the
-# 286 came out different, and 198 were moved). The stage repeats exactly at
-# its fixed thread count, so any more is a change to the stage.
+# Nets routed again: the 678 nets that the patch touches (the new cells'
+# nets, the nets that lost a load, the chain link and the clock leaf net of
+# a new flop) and the nets of the 326 removed gates, whose wires go with
+# them; then the kept nets whose wires end on a pin away from its access
+# points (286), which the detailed router cannot take up again in an
+# incremental run (DRT-1231) and so routes afresh, and the kept nets that
+# its repair passes move beside the new wires. Run 022 counted 1,419 in all;
+# by net, 219 of the 286 came out different and 200 kept nets were moved,
+# so the router's own needs are about 419. The stage repeats exactly at its
+# fixed thread count, so any more is a change to the stage.
 [[goal]]
 figure = "nets_rerouted"
-max = 1416
+max = 1419
 
 [[goal]]
 figure = "hold_slack_ns"
