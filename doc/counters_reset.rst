@@ -155,11 +155,11 @@ Registers keep their names.
 
 New cells start at the mean position of the placed cells that they share a
 net with and are legalized into free sites while every cell of release 1.0
-is locked. They sit at the west edge between the request port and the
-fabric handshake, none more than 3 um from its start. The new flops join
-chain 16, the ``hclk`` chain, at the link that they lengthen least, with the
-synchronizer's first stage ahead of its second, so the chain still does not
-end on a first stage.
+is locked. They sit at the west edge among the result port's and the
+fabric handshake's cells, none more than 3 um from its start. The new flops
+join chain 16, the ``hclk`` chain, at the link that they lengthen least,
+with the synchronizer's first stage ahead of its second, so the chain still
+does not end on a first stage.
 
 The global router routes only the nets that the patch touched (the nets of
 the new cells, the nets that lost a load, the chain link and the clock leaf

@@ -233,3 +233,13 @@ last recorded sign-off, written by ``signoff run --record``, and
      - 0
      - 4,844
      - :doc:`021-counters-reset-eco`
+   * - 022
+     - bee0acc
+     - counters_reset ECO routed incrementally, the touched nets and 286 kept nets at risk of DRT-1231; 1,419 nets routed again; first layout's sign-off failed on one open clock pin (fixed), frozen and routing pass on the second
+     - +13.5
+     - 0.0
+     - +10.7
+     - 0
+     - 0
+     - 4,844
+     - :doc:`022-counters-reset-incremental-route`
