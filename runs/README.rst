@@ -7,8 +7,10 @@ Each row is one flow or sign-off run that decided something. Timing is
 from run 006 on), area is the standard-cell area in um2 without the banks. A
 dash means the stage did not produce the figure. Runs from 006 on that
 reached GDS give sign-off's own figures. ``signoff.csv`` holds those of the
-last recorded sign-off, written by ``signoff run --record``, and
-``layout.png`` is its final layout, drawn by ``make layout-picture``.
+last recorded sign-off of each configuration, written by ``signoff run
+--record`` (run 023 for both), ``layout.png`` is release 1.0's final layout
+and ``layout_counters_reset.png`` release 1.1's, drawn by ``make
+layout-picture``.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +245,13 @@ last recorded sign-off, written by ``signoff run --record``, and
      - 0
      - 4,844
      - :doc:`022-counters-reset-incremental-route`
+   * - 023
+     - bee0acc
+     - release 1.1 on a clean clone: make signoff (release 1.0 half) and make eco-signoff; SIGNOFF PASS for both configurations, every own check passing, --release passed
+     - +13.5
+     - 0.0
+     - +10.7
+     - 0
+     - 0
+     - 4,844
+     - :doc:`023-release-1.1`
