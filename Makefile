@@ -7,7 +7,6 @@ OUT := $(ROOT)/build
 # Flow results stay under build/, which a release or CI run starts empty
 TFU_WORK ?= $(OUT)/flow
 include flow/flow.mk
-include eco/counters_reset.mk
 
 .PHONY: ci ci-function ci-flow vectors check-model bench mutants lanes lanes2 lanes3 xcheck early place clean
 
@@ -16,7 +15,7 @@ include eco/counters_reset.mk
 # and the flow side are independent, and the flow is pinned to its own cores.
 ci: ci-function ci-flow
 
-ci-function: check-model mutants lanes xcheck gate-rule eco-bench
+ci-function: check-model mutants lanes xcheck gate-rule
 
 ci-flow: flow-ci early
 
@@ -94,9 +93,7 @@ scan-shift: scan-description
 # scan shift simulation, the four-state reset simulation, the floorplan, pin,
 # scan and SLVT checks on the final layout, the clock-tree check at each
 # corner, and the check of the hand-off LEF and Liberty views against the
-# layout. It then builds the counters_reset ECO on release 1.0's final
-# database and signs it off with its own checks (eco/counters_reset.mk).
-# Every part runs, and the target fails if any part failed.
+# layout. Every part runs, and the target fails if any part failed.
 .PHONY: signoff signoff-own
 
 # The run records its figures in runs/signoff.csv, which is then committed.
@@ -106,7 +103,6 @@ signoff: flow-handoff
 	status=0; \
 	taskset -c $(TFU_CPUS) signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(OUT)/signoff/full || status=1; \
 	$(MAKE) -k signoff-own || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 signoff-own: scan-shift xcheck gate-rule flow-check-final flow-check-clock check-views

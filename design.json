@@ -76,6 +76,7 @@
       "+test=resets +seed=2",
       "+test=ahb",
       "+test=counters",
+      "+test=counters_reset",
       "+test=vectors"
     ]
   },

@@ -28,8 +28,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # TEST CONTROLS
 if {$tfu_mode eq "shift"} {
-  # Shift holds scan_en high, so every scan flop takes SI and every clock gate is open.
-  set_case_analysis 1 [get_ports scan_en]
+  # Shift holds scan_en high, so every scan flop takes SI and every clock gate
+  # is open. The constant is set on the scan flops' own SE pins, not on the
+  # port, because a gate whose SE is held at 1 passes no clock in OpenSTA and
+  # the registers behind it would go untimed. The gates' SE stays on the
+  # port's timing.
+  set scan_flop_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  set_case_analysis 1 $scan_flop_enables
   # Shift holds test_mode high, so rst_n bypasses the reset synchronizer.
   set_case_analysis 1 [get_ports test_mode]
 } else {
@@ -153,6 +158,13 @@ set configuration_copy [get_cells {u_handshake_compute.enable* u_handshake_compu
 set_max_delay $crossing_limit -ignore_clock_latency -from $shadow -to $configuration_copy
 # The shadow does not change while the configuration copy samples it.
 set_false_path -hold -from $shadow -to $configuration_copy
+
+set compute_released [get_cells u_reset_sync.second_stage*]
+set release_first_stage [get_cells u_handshake_fabric.u_release_sync.first_stage*]
+# The compute reset's release enters the fabric domain through u_release_sync.
+set_max_delay $crossing_limit -ignore_clock_latency -from $compute_released -to $release_first_stage
+# A synchronizer samples the release at any phase.
+set_false_path -hold -from $compute_released -to $release_first_stage
 
 set snapshot [get_cells u_handshake_compute.snapshot_*]
 set counter_copies [get_cells {u_handshake_fabric.samples* u_handshake_fabric.stalls*}]

@@ -62,6 +62,8 @@ module jalousie_tfu #(
   localparam int HOLD_DEPTH = (LANES >= 4) ? 1 : 2;
 
   logic                   reset;
+  logic                   compute_released;  // reset synchronizer's second stage
+  logic                   registered_reset;  // for the counters and their snapshot
   logic                   ready_q;
 
   logic                   enable;
@@ -146,10 +148,12 @@ module jalousie_tfu #(
   // RESET
 
   tfu_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .reset            (reset),
+    .second_stage     (compute_released),
+    .registered_reset (registered_reset)
   );
 
   // THROUGH-BUS
@@ -346,6 +350,7 @@ module jalousie_tfu #(
   tfu_result_port #(.LANES(LANES)) u_result_port (
     .clk               (clk),
     .reset             (reset),
+    .registered_reset  (registered_reset),
     .scan_en           (scan_en),
     .res_ready         (res_ready),
     .ready_q           (ready_q),
@@ -368,6 +373,7 @@ module jalousie_tfu #(
   tfu_handshake_compute u_handshake_compute (
     .clk              (clk),
     .reset            (reset),
+    .registered_reset (registered_reset),
     .cfg_req          (cfg_req),
     .shadow_enable    (shadow_enable),
     .shadow_u_last    (shadow_u_last),
@@ -385,6 +391,7 @@ module jalousie_tfu #(
   tfu_handshake_fabric u_handshake_fabric (
     .hclk             (hclk),
     .ahb_hresetn      (ahb_hresetn),
+    .compute_released (compute_released),
     .cfg_ack          (cfg_ack),
     .enable           (register_enable),
     .u_last           (register_u_last),

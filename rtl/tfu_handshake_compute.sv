@@ -2,6 +2,7 @@
 module tfu_handshake_compute (
   input  logic            clk,
   input  logic            reset,
+  input  logic            registered_reset,  // snapshot only
   input  logic            cfg_req,           // from the fabric domain
   input  logic            shadow_enable,     // fabric shadow, held while a round is open
   input  logic [1:0][4:0] shadow_u_last,
@@ -34,17 +35,25 @@ module tfu_handshake_compute (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cfg_ack          <= 1'b0;
-      enable           <= 1'b0;
-      u_last           <= {5'd31, 5'd31};
-      v_last           <= {5'd31, 5'd31};
-      snapshot_samples <= 32'd0;
-      snapshot_stalls  <= 32'd0;
+      cfg_ack <= 1'b0;
+      enable  <= 1'b0;
+      u_last  <= {5'd31, 5'd31};
+      v_last  <= {5'd31, 5'd31};
     end else if (round) begin
-      cfg_ack          <= request_sync;
-      enable           <= shadow_enable;
-      u_last           <= shadow_u_last;
-      v_last           <= shadow_v_last;
+      cfg_ack <= request_sync;
+      enable  <= shadow_enable;
+      u_last  <= shadow_u_last;
+      v_last  <= shadow_v_last;
+    end
+  end
+
+  // SNAPSHOT
+  // No reset: a clear at the reset edge could meet a fabric round that copies
+  // the snapshot. The load is decided from registers only, because the
+  // asynchronous assertion of reset reaches each bit at its own time.
+
+  always_ff @(posedge clk) begin
+    if (!registered_reset && round) begin
       snapshot_samples <= samples;
       snapshot_stalls  <= stalls;
     end

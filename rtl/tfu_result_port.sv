@@ -4,6 +4,7 @@ module tfu_result_port #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   registered_reset,  // counters only
   input  logic                   scan_en,
   input  logic                   res_ready,
   output logic                   ready_q,
@@ -84,13 +85,15 @@ module tfu_result_port #(
   // COUNTERS
   // Each counter is two halves. The high half steps on a flag registered when the low half reaches
   // its last value, so no carry runs through all 32 bits in one cycle.
+  // The counters see reset only through its register, and count a transfer without the
+  // asynchronous term of res_valid, so that the edge at which reset asserts never tears a count.
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (registered_reset) begin
       samples_low      <= 16'd0;
       samples_high     <= 16'd0;
       samples_low_full <= 1'b0;
-    end else if (res_valid) begin
+    end else if (out_valid && ready_q) begin
       samples_low      <= samples_low + 16'd1;
       samples_low_full <= samples_low == 16'hFFFE;
       if (samples_low_full) begin
@@ -100,7 +103,7 @@ module tfu_result_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (registered_reset) begin
       stalls_low      <= 16'd0;
       stalls_high     <= 16'd0;
       stalls_low_full <= 1'b0;
