@@ -2,7 +2,7 @@
 module tfu_handshake_compute (
   input  logic            clk,
   input  logic            reset,
-  input  logic            registered_reset,  // snapshot only
+  input  logic            registered_reset,  // rounds wait for it too
   input  logic            cfg_req,           // from the fabric domain
   input  logic            shadow_enable,     // fabric shadow, held while a round is open
   input  logic [1:0][4:0] shadow_u_last,
@@ -31,7 +31,8 @@ module tfu_handshake_compute (
   assign round = request_sync != cfg_ack;
 
   // ROUND
-  // The acknowledge copies the request level, so the loop recovers by itself after either reset
+  // The acknowledge copies the request level, so the loop recovers by itself after either reset.
+  // A round also waits for the registered reset, so that an answer always comes with a snapshot.
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -39,7 +40,7 @@ module tfu_handshake_compute (
       enable  <= 1'b0;
       u_last  <= {5'd31, 5'd31};
       v_last  <= {5'd31, 5'd31};
-    end else if (round) begin
+    end else if (round && !registered_reset) begin
       cfg_ack <= request_sync;
       enable  <= shadow_enable;
       u_last  <= shadow_u_last;
@@ -53,7 +54,7 @@ module tfu_handshake_compute (
   // asynchronous assertion of reset reaches each bit at its own time.
 
   always_ff @(posedge clk) begin
-    if (!registered_reset && round) begin
+    if (round && !registered_reset) begin
       snapshot_samples <= samples;
       snapshot_stalls  <= stalls;
     end
