@@ -15,7 +15,7 @@ include flow/flow.mk
 # and the flow side are independent, and the flow is pinned to its own cores.
 ci: ci-function ci-flow
 
-ci-function: check-model mutants lanes xcheck gate-rule
+ci-function: check-model mutants lanes xcheck reset-edge gate-rule
 
 ci-flow: flow-ci early
 
@@ -61,6 +61,13 @@ xcheck:
 	vvp -n $(XCHECK_OUT)/xcheck.vvp | tee $(XCHECK_OUT)/run.log
 	grep -q '^XCHECK PASS' $(XCHECK_OUT)/run.log
 
+# Counters and snapshot at the edge at which rst_n asserts: two copies of the
+# RTL, one taking the reset before the edge and one after, torn bit by bit
+.PHONY: reset-edge
+
+reset-edge:
+	$(PIN) tb/reset_edge.sh rtl $(OUT)/reset_edge
+
 # Clock-gate enable rules
 .PHONY: gate-rule
 
@@ -105,7 +112,7 @@ signoff: flow-handoff
 	$(MAKE) -k signoff-own || status=1; \
 	exit $$status
 
-signoff-own: scan-shift xcheck gate-rule flow-check-final flow-check-clock check-views
+signoff-own: scan-shift xcheck reset-edge gate-rule flow-check-final flow-check-clock check-views
 
 # HAND-OFF
 # make views builds the layout from a clean start and collects the hand-off

@@ -7,10 +7,11 @@ same plan, and S5 and S6 were found while writing the specification. S7 came
 with the first synthesis, and S8 to S10 from a review of the signed-off
 layout of run 008. Rows E1 to E4 come from the review of the plan for the
 counters_reset change of release 1.1, which kept its reviewer to the
-requirements and that plan. The fixes are part of the specification, and
+requirements and that plan. E5 and E6 were found in release 1.1 by working
+cases through its RTL and SDC. The fixes are part of the specification, and
 the interface specification states what each one means at the ports. The
-named runs are runs of the top-level testbench, and the counters_reset runs
-are those of the patched testbench of release 1.1.
+named runs are runs of the top-level testbench, the counters_reset runs
+among them.
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +118,10 @@ are those of the patched testbench of release 1.1.
      - With ``scan_en`` held at 1 in the flow's constraints, OpenSTA timed no
        register behind a clock gate, and shift hold at FF was not repaired.
      - moderate
-     - The flow's constraints leave ``scan_en`` free. Sign-off sets it by
-       case analysis.
-     - sign-off timing of ``shift`` at FF
+     - The flow's constraints leave ``scan_en`` free. Sign-off holds ``SE``
+       at 1 on the scan flops' pins, not on the port (row E6).
+     - sign-off timing of ``shift`` at SS, TT and FF, and the timed
+       endpoints counted in each mode (run 030)
    * - S1
      - A fill offered while a stall held a request's later beat in the
        address stage was written in an idle bank cycle of the stall. That
@@ -262,6 +264,33 @@ are those of the patched testbench of release 1.1.
      - The rule reads "taken no later than the first ``clk`` edge after
        ``rst_n`` falls".
      - counters_reset runs (falls at sub-cycle offsets)
+   * - E5
+     - A round due at the ``clk`` edge E1 after ``rst_n`` falls. The
+       synchronized reset reaches the 64 snapshot enables (``!reset`` AND
+       the round) at different times across the setup window, so some bits
+       load the count and others keep the old snapshot. The counters, also
+       cleared by the reset, can tear the same way and be loaded one edge
+       later. If the release synchronizer captures the fall one ``hclk``
+       edge late, the fabric copies the mixture and a read before e4
+       returns it.
+     - serious
+     - A register in the reset synchronizer gives a registered reset, one
+       edge later. The counters, the snapshot and the compute rounds see
+       only that, and SAMPLES counts without the asynchronous term of
+       ``res_valid``, so their next states depend on registers only.
+     - the reset-edge bench (each register taking the reset before or after
+       E1 on its own), which finds a mixture on release 1.1's RTL and on the
+       two planted faults
+   * - E6
+     - In ``shift`` the sign-off constraints held the ``scan_en`` port at 1.
+       It is also every clock gate's ``SE``, and OpenSTA disables a gate's
+       ``CLK`` to ``GCLK`` arc when ``SE`` is a constant 1, so no register
+       behind a gate was timed in ``shift``, nor the hand-off's shift SDC.
+     - moderate
+     - The constant is set on the scan flops' ``SE`` pins, and the gates'
+       ``SE`` is timed from the port.
+     - sign-off timing of ``shift`` at SS, TT and FF, and the timed
+       endpoints counted in each mode (run 030)
 
 The outline arithmetic, the bank block and the strips within it, the pin
 counts against each edge's track pitch, the banks' pin side in R0 and MY, the

@@ -274,8 +274,8 @@ The specification, section Resets, derives these lengths. The
 ``ahb_hresetn`` length holds while ``clk`` is at least as fast as ``hclk``. If
 ``clk`` ever ran slower, ``ahb_hresetn`` would need 4 ``clk`` + 4 ``hclk``.
 
-* At power-up both resets are asserted together for their minimum lengths,
-  and ``res_ready`` is driven to a defined level throughout.
+* At power-up and after a scan shift both are asserted together, for their
+  minimum lengths, and ``res_ready`` is driven to a defined level throughout.
 * A compute reset drops all requests that have been accepted and not yet
   returned. The load/store pipe frees their return slots itself.
 * Transfers on the request, fill and result ports in the cycle in which

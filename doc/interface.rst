@@ -320,7 +320,9 @@ Fill
 ~~~~
 
 A fill is transferred at an edge at which ``fill_valid`` and ``fill_ready``
-are both high. In functional mode ``fill_ready`` comes from registers only. In
+are both high. In functional mode ``fill_ready`` comes from registers only and
+does not depend on ``fill_valid`` or on any other input in the same cycle, so
+the sender may change or withdraw a fill that has not been transferred. In
 ``test_mode`` both ready outputs also follow ``rst_n`` directly, through the
 reset synchronizer's bypass. It is low while the
 compute side is in reset, and while the fill register holds a fill that is
@@ -556,16 +558,17 @@ specification gives the minimum lengths and their derivation.
        cycle in which ``rst_n`` falls they may fall within the cycle, and a
        transfer in that cycle is undefined. Accepted requests are dropped
        without a result, a fill in the fill register is dropped, and the
-       buffer becomes undefined. The through-bus runs on. The AHB slave works,
-       and SAMPLES and STALLS are undefined.
+       buffer becomes undefined. The through-bus runs on. The AHB slave
+       works, and SAMPLES and STALLS follow Counters across a compute reset
+       below.
      - The reset synchronizer releases at the second or third ``clk`` edge
-       after ``rst_n`` rises (at once in ``test_mode``). ``fill_ready`` may be
-       high in the next cycle. The first compute round then loads the
-       configuration of the fabric's last round, and the request port opens
-       if ENABLE is 1. Writes made during the reset arrive one round later.
-       SAMPLES and STALLS are undefined until 4 clk + 4 hclk after ``rst_n``
-       rises, and then show the counts since the release. Upstream clears its tags and refills every block before it
-       requests.
+       after ``rst_n`` rises (at once in ``test_mode``). ``fill_ready`` may
+       be high from the cycle that this edge begins. The first compute round
+       then loads the configuration of the fabric's last round, and the
+       request port opens if ENABLE is 1. Writes made during the reset
+       arrive one round later. SAMPLES and STALLS follow Counters across a
+       compute reset below. Upstream clears its tags and refills every block
+       before it requests.
    * - ``ahb_hresetn`` alone
      - CTRL, CLAMP0, CLAMP1, SAMPLES and STALLS are held at their reset
        values. No transfer is taken, ``ahb_hreadyout`` is 1 and ``ahb_hresp``
@@ -579,15 +582,15 @@ specification gives the minimum lengths and their derivation.
        running counts, which the fabric reset does not clear.
    * - both
      - as each alone
-     - as each alone. At power-up both are asserted together, and after
-       release SAMPLES and STALLS read 0 until traffic is counted.
+     - as each alone. At power-up and after a scan shift both are asserted
+       together, and after release SAMPLES and STALLS read 0 until traffic is
+       counted.
 
-Counters across a compute reset (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Counters across a compute reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 defines SAMPLES and STALLS in every ``hclk`` cycle across a
-compute reset, where the table above leaves them undefined. Everything else
-is as above. Let e1 be the first rising edge of ``hclk`` after ``rst_n``
+SAMPLES and STALLS are defined in every ``hclk`` cycle across a compute
+reset. Let e1 be the first rising edge of ``hclk`` after ``rst_n``
 falls, e2 the next, and so on.
 
 .. list-table::
@@ -610,8 +613,7 @@ The bound e4 allows for the synchronizer's resolution window at e1, so that
 the values may already read 0 from e3. A read whose data phase begins
 12 clk + 13 hclk after ``rst_n`` rises, or later, returns a count taken after
 the release (the synchronizer's release delay included). Both counters
-change together, at the same ``hclk`` edge. The minimum reset lengths are
-those of release 1.0.
+change together, at the same ``hclk`` edge.
 
 When ``ahb_hresetn`` ends while the fabric is still waiting for the counts
 after a compute reset, the first round after the fabric release copies

@@ -499,8 +499,11 @@ even where no output changes, which is the case for the level register at
 Control state is not behind a ``ready_q`` gate. This covers the valid bits,
 beat counters, rate limiter, fill-full flag, ``out_valid``, the counters, the
 configuration copy and the handshake toggle. These are plain flip-flops whose
-synchronous reset takes priority over every enable, and they load when
-``ready_q`` is high. A compute reset therefore clears the pipeline even while
+synchronous reset takes priority over every enable. The valid bits, beat
+counters, rate limiter and ``out_valid`` advance only when ``ready_q`` is
+high. The fill-full flag, the counters, the snapshot, the configuration copy
+and the handshake toggle follow their own rules (see Fills and Configuration
+and counters). A compute reset therefore clears the pipeline even while
 ``res_ready`` is held low.
 
 The banks need a separate rule, because the SRAM output does not hold without
@@ -615,17 +618,17 @@ functional clocks).
   and read by the other side only after the toggle written at that same edge
   has passed a synchronizer. The snapshot loads at each compute round
   whatever ``ready_q`` is.
-* The shadow has no reset. The snapshot is cleared by the compute reset, so
-  that SAMPLES and STALLS read 0 after power-up. That clear comes without a
-  toggle, and a fabric round pending at that moment may copy a mixture of old
-  and cleared bits. SAMPLES and STALLS are therefore undefined across a
-  compute reset (see Resets).
+* Neither the shadow nor the snapshot has a reset. The snapshot keeps its
+  last count through a compute reset, and the fabric clears its own copies
+  instead (see Counters across a compute reset).
 * ``ENABLE`` gates ``req_ready``. Accepted requests complete whatever
   ``ENABLE`` does later.
-* The compute counters count on ``clk``. SAMPLES counts the cycles
-  in which ``res_valid`` is high. STALLS counts the cycles in which
+* The compute counters count on ``clk``. SAMPLES counts the cycles in which
+  ``out_valid`` and ``ready_q`` are both high, which outside reset are the
+  cycles in which ``res_valid`` is high. STALLS counts the cycles in which
   ``out_valid`` is high and ``ready_q`` is low. Both are 32 bits and wrap,
-  and both are cleared only by the compute reset.
+  and both are cleared only by the compute reset, through the registered
+  reset (see Resets).
 
 The interface specification states when a register write takes effect and
 how old a counter value can be.
@@ -668,14 +671,21 @@ synchronizers, and the wide values are qualified by them.
      - hclk
      - qualified by ``cfg_ack``
      - written at the edge that sets ``cfg_ack``, read after ``ack_sync``
-       shows it, and not written again before the next ``cfg_req`` flip. The
-       compute reset clears it without a toggle, the one exception.
+       shows it, and not written again before the next ``cfg_req`` flip. Its
+       load is decided from registers only (see Counters across a compute
+       reset).
    * - ``rst_n``
      - async
      - clk
      - ``tfu_reset_sync``, asynchronous assertion and synchronous release
      - its two flops are the only asynchronously reset flops, and release
        reaches the control state on a ``clk`` edge
+   * - ``compute_released``, the second stage of ``tfu_reset_sync``
+     - clk
+     - hclk
+     - ``tfu_sync`` (``u_release_sync``), two flops, no reset
+     - a level that falls asynchronously with ``rst_n`` and rises once per
+       release, held for at least two ``hclk`` periods each way
    * - ``ahb_hresetn``
      - hclk
      - hclk
@@ -684,7 +694,7 @@ synchronizers, and the wide values are qualified by them.
        AHB input
 
 The data paths of the shadow and the snapshot, and the paths into the first
-synchronizer flops, are bounded to one ``clk`` period (0.943 ns) without clock
+synchronizer flops, the release's included, are bounded to one ``clk`` period (0.943 ns) without clock
 latency and have no hold check. The qualified data thus settles before the
 second synchronizer edge at which its toggle can be seen.
 
@@ -697,7 +707,9 @@ behind it is in reset.
 * ``rst_n`` resets the compute side. It is asserted asynchronously and
   released through ``tfu_reset_sync``. The synchronized reset resets the
   control state synchronously. In ``test_mode`` the synchronizer is bypassed
-  and ``rst_n`` acts directly.
+  and ``rst_n`` acts directly. ``tfu_reset_sync`` also registers the reset
+  once more on ``clk``. This registered reset, one edge later, is the only
+  reset that the counters, the snapshot and the compute rounds see.
 * ``ahb_hresetn`` resets the fabric side as a synchronous reset on ``hclk``,
   with no synchronizer, so that a transfer in the first ``hclk`` cycle after
   its release is served.
@@ -705,19 +717,20 @@ behind it is in reset.
 A compute reset alone does the following.
 
 * It holds ``req_ready``, ``fill_ready`` and ``res_valid`` low.
-* It clears the pipeline, the counters, the snapshot, the fill-full flag and
-  the configuration copy (``ENABLE`` 0, all LASTs 31), and holds ``cfg_ack``
-  at 0. No compute round runs. This takes effect at the first ``clk`` edge
-  even with ``res_ready`` held low, since the control state is not behind a
-  ``ready_q`` gate. Accepted requests are dropped without a
-  result.
+* It clears the pipeline, the fill-full flag and the configuration copy
+  (``ENABLE`` 0, all LASTs 31), and holds ``cfg_ack`` at 0. This takes
+  effect at the first ``clk`` edge even with ``res_ready`` held low, since
+  the control state is not behind a ``ready_q`` gate. Accepted requests are
+  dropped without a result.
+* The counters are cleared through the registered reset, from the second
+  ``clk`` edge. No compute round runs until the registered reset is released
+  too, one ``clk`` edge after the synchronized reset.
 * It drops a fill held in the fill register and leaves the buffer contents
   undefined. After ``rst_n``, upstream must clear its tags and refill every
   block before it requests.
 * The through-bus runs on, and the AHB slave keeps working.
-* SAMPLES and STALLS are undefined from the assertion of ``rst_n`` until
-  4 clk + 4 hclk after its release. By then the compute side has copied its
-  cleared counters into the snapshot and the fabric has copied that.
+* SAMPLES and STALLS follow the rules of Counters across a compute reset
+  below.
 * After release, the first compute round loads the fabric's configuration, and
   the request port opens by itself if CTRL.ENABLE is 1.
 
@@ -761,7 +774,112 @@ synchronizer's release delay is not counted, since ``test_mode`` bypasses it.
      - at least 4 clk + 4 hclk while the ``clk`` period is not longer than
        the ``hclk`` period, which holds in both modes
 
-At power-up both resets are asserted together for these lengths.
+At power-up and after a scan shift both are asserted together, for these
+lengths.
+
+Counters across a compute reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A compute reset must not leave the fabric's SAMPLES or STALLS holding a word
+that is none of the counts, because a driver that reads them while one
+cluster is held in reset cannot tell such a word from a count. The interface
+specification states the rule at the register. Times are counted in ``hclk``
+edges after ``rst_n`` falls (e1 is the first rising edge, e2 the next) and
+in ``clk`` edges (E1 is the first rising edge of ``clk`` after the fall).
+
+Four parts of the design serve it.
+
+* The snapshot has no reset, so the assertion never clears it underneath a
+  fabric round that copies it.
+* The counters and the snapshot see the compute reset only through the
+  registered reset, and SAMPLES counts on ``out_valid`` and ``ready_q``
+  without the asynchronous term of ``res_valid``. The snapshot loads when a
+  round is due and the registered reset is low, and the acknowledge and the
+  configuration copy load on the same condition.
+* The fabric synchronizes ``compute_released`` through ``u_release_sync``
+  into ``compute_reset`` and clears its copies while that is high. The clear
+  has priority over a round's copy.
+* The interlock flag ``counts_stale`` is set while ``compute_reset`` is high.
+  The first round after ``compute_reset`` falls clears it and copies
+  nothing. Only the next round copies the snapshot again.
+
+The assertion edge. ``rst_n`` falls at any time, and the synchronized reset
+rises asynchronously and reaches each register at its own time. A register
+whose next state depends on it may take the reset at E1 or only at E2,
+independently of its neighbours. The registers that do so are the
+acknowledge and the registered reset, single flops that each settle to one
+level within the cycle, and the configuration copy and the pipeline's
+control state, which stay in the compute domain and are cleared again at
+E2. The counters and the snapshot, whose value crosses to ``hclk``, have
+next states that depend on registers only.
+
+* At each edge the snapshot either keeps its word or loads both counters as
+  they were before that edge, on one condition formed from settled
+  registers, so it never holds a mixture.
+* The counters are never torn either, since their clear and their count
+  also come from registers. A snapshot loaded one edge after E1 therefore
+  holds a whole count taken at E1.
+* The registered reset samples the synchronized reset, which every path from
+  ``rst_n`` reaches within one ``clk`` period, so it is high from E1 or from
+  E2. The last snapshot load is at E2, and it holds a count taken no later
+  than E1.
+* The fabric copies the snapshot only at a round, when ``ack_sync`` shows an
+  answer. An answer comes with a snapshot load at the same edge, and the
+  reset's clear of ``cfg_ack`` leaves a word that was loaded at that edge or
+  earlier. The copy is made at least two ``hclk`` edges after the change,
+  from a word that no longer changes.
+
+Whether the copy or the fabric's clear comes first is left open, and either
+is allowed, because every word that the snapshot can hold then is a count
+taken no later than E1 or the word from before the reset. The clear comes at
+e3, or at e4 when ``compute_released`` falls inside the first stage's
+resolution window at e1 or reaches it late. Both paths into that stage, from
+``rst_n`` through the reset synchronizer's clear and from the second stage's
+clock, are bounded to one ``clk`` period (943 ps) without clock latency, so
+the fall reaches it less than one ``hclk`` period after ``rst_n`` falls. A
+read whose data phase begins at e4 or later, while ``rst_n`` is low, thus
+returns 0.
+
+The release. The second stage of ``u_reset_sync`` rises within 3 ``clk``
+edges of the rise of ``rst_n`` and the registered reset one edge later, so a
+compute round waiting for the release acts within 5 ``clk`` edges. Its
+answer can reach the fabric before the fabric sees the release, since the
+acknowledge and the release pass through separate synchronizers, and that
+round then copies nothing while ``compute_reset`` is still high. The fabric
+sees the release within 3 ``hclk`` edges of the second stage's rise. Two
+rounds of at most 4 clk + 4 hclk each follow: the first clears
+``counts_stale`` and the second carries the new counts, which a read sees
+from the next data phase. With the possible round before the release, this
+is within 12 clk + 13 hclk of the rise of ``rst_n``.
+
+The interlock is needed because after the release the snapshot still holds
+a count from before the reset until the compute side answers a round, and
+because the reset forces ``cfg_ack`` to 0, which can look like an answer.
+The first round after ``compute_reset`` falls sees ``cfg_ack`` as it was
+after the release and flips ``cfg_req``. The fabric then waits for
+``cfg_ack`` to equal the flipped level.
+
+* The flipped level is 1. Only a compute round sets ``cfg_ack`` to 1, and
+  that round writes the snapshot after the release.
+* The flipped level is 0. The round that flipped saw ``cfg_ack`` at 1 after
+  the release, so a compute round after the release had already answered
+  and written the snapshot, since both load on one condition. A new reset
+  that forces ``cfg_ack`` to 0 leaves that snapshot in place.
+
+Either way the second round copies counts taken after the release.
+``counts_stale`` has no fabric reset, so that a fabric reset alone leaves the
+counts running. At power-up ``compute_reset`` sets the flag within three
+``hclk`` edges, long before the fabric reset ends. A fabric reset that ends
+while the flag is still set delays the counts by one round. A fabric reset on
+the flag would let a snapshot from before a compute reset through when the
+compute side was released during the fabric reset.
+
+* In ``test_mode`` the compute side leaves reset when ``rst_n`` rises and the
+  second stage two ``clk`` edges later, so the fabric sees the release later
+  than the compute side, which can cost the same extra round.
+* After a scan shift the flops of the loop are arbitrary until the next
+  ``rst_n``. Until then ``counts_stale`` may hold 1, which only delays the
+  counts by one round.
 
 Test
 ----
@@ -1044,10 +1162,13 @@ share no path except the crossings above. Setup and hold are signed off at SS
 (0.63 V, 100 C) and FF (0.77 V, 0 C).
 
 * In ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at
-  1, set by case analysis in the sign-off constraints. The flow's
-  constraints leave ``scan_en`` free, because OpenSTA times no register behind
-  a clock gate whose test enable is held at 1, and shift hold at FF would then
-  go unrepaired.
+  1, set by case analysis in the sign-off constraints. The 1 is set on the
+  ``SE`` pins of the scan flops and not on the ``scan_en`` port, because
+  OpenSTA disables a clock gate's ``CLK`` to ``GCLK`` arc when its ``SE`` is
+  a constant 1, and every register behind a gate would then go untimed. The
+  gates' ``SE`` is timed from the port as a test input. The flow's
+  constraints leave ``scan_en`` free, so that the chains' hold is repaired
+  together with the functional paths.
 * The ``clk`` tree reaches the clock gates first and the registers behind
   them. The gates sit next to the registers they serve, one per stage and
   lane group. The gated branches stay short. The ``ready_q`` enable must

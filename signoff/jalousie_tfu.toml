@@ -83,6 +83,11 @@ from = ["u_handshake_fabric.cfg_req", "u_handshake_compute.cfg_ack"]
 reason = "the two handshake toggles, each entering the other clock through a two-flop tfu_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.second_stage"]
+reason = "the compute reset's release, as the reset synchronizer's second stage holds it, enters hclk through the two-flop u_release_sync, which clears the fabric's counter copies"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_handshake_fabric.shadow_*", "u_handshake_compute.snapshot_*"]
 reason = "the configuration shadow and the counter snapshot are held while the other side samples them, at a round that its synchronized toggle starts"
@@ -147,3 +152,29 @@ name = "level_gate_open"
 patch = "tests/faults/level_gate_open.patch"
 command = "make gate-rule"
 says = "u_lane u_level_gate enable 1, rule 0"
+
+# The fabric side without the clear of its counter copies, and without the
+# round that it skips after a compute reset. The bench must fail on each.
+[[fault]]
+name = "counters_reset_no_clear"
+build = "python3 tests/faults/counters_reset_fault.py no_clear"
+fails = "bench"
+
+[[fault]]
+name = "counters_reset_no_interlock"
+build = "python3 tests/faults/counters_reset_fault.py no_interlock"
+fails = "bench"
+
+# The snapshot loading on the plain reset again, and the counters cleared by
+# it. The reset-edge bench must find a mixture on each.
+[[fault]]
+name = "snapshot_plain_reset"
+build = "python3 tests/faults/counters_reset_fault.py snapshot_plain_reset"
+command = "make reset-edge"
+says = "RESET EDGE FAIL"
+
+[[fault]]
+name = "counters_plain_reset"
+build = "python3 tests/faults/counters_reset_fault.py counters_plain_reset"
+command = "make reset-edge"
+says = "RESET EDGE FAIL"

@@ -1,16 +1,24 @@
 import sys
 from pathlib import Path
 
-FABRIC = Path("build/counters_reset/src/rtl/tfu_handshake_fabric.sv")
 EDITS = {
-    "no_clear": ("if (!ahb_hresetn || compute_reset) begin", "if (!ahb_hresetn) begin"),
-    "no_interlock": ("end else if (round && !counts_stale) begin", "end else if (round) begin"),
+    "no_clear": ("rtl/tfu_handshake_fabric.sv",
+                 "if (!ahb_hresetn || compute_reset) begin", "if (!ahb_hresetn) begin"),
+    "no_interlock": ("rtl/tfu_handshake_fabric.sv",
+                     "end else if (round && !counts_stale) begin", "end else if (round) begin"),
+    "snapshot_plain_reset": ("rtl/tfu_handshake_compute.sv",
+                             "    if (round && !registered_reset) begin\n      snapshot_samples",
+                             "    if (round && !reset) begin\n      snapshot_samples"),
+    "counters_plain_reset": ("rtl/tfu_result_port.sv",
+                             "    if (registered_reset) begin\n      samples_low",
+                             "    if (reset) begin\n      samples_low"),
 }
 
-# PATCHED RTL WITHOUT ONE PART OF THE CHANGE
-old, new = EDITS[sys.argv[1]]
-text = FABRIC.read_text()
+# RTL WITHOUT ONE PART OF THE COUNTERS' RESET RULES
+path, old, new = EDITS[sys.argv[1]]
+source = Path(path)
+text = source.read_text()
 if text.count(old) != 1:
-    sys.exit(f"{FABRIC} does not hold the line to change: {old}")
-FABRIC.write_text(text.replace(old, new))
-print(f"{FABRIC}: {old.strip()} -> {new.strip()}")
+    sys.exit(f"{source} does not hold the line to change: {old}")
+source.write_text(text.replace(old, new))
+print(f"{source}: {old.strip()} -> {new.strip()}")
