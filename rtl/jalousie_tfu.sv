@@ -63,7 +63,7 @@ module jalousie_tfu #(
 
   logic                   reset;
   logic                   compute_released;  // reset synchronizer's second stage
-  logic                   registered_reset;  // for the counters and their snapshot
+  logic                   registered_reset;  // for the counters and the handshake rounds
   logic                   ready_q;
 
   logic                   enable;
@@ -372,7 +372,6 @@ module jalousie_tfu #(
 
   tfu_handshake_compute u_handshake_compute (
     .clk              (clk),
-    .reset            (reset),
     .registered_reset (registered_reset),
     .cfg_req          (cfg_req),
     .shadow_enable    (shadow_enable),

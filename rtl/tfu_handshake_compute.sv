@@ -1,8 +1,7 @@
 // Compute side of the handshake: configuration copy and counter snapshot.
 module tfu_handshake_compute (
   input  logic            clk,
-  input  logic            reset,
-  input  logic            registered_reset,  // rounds wait for it too
+  input  logic            registered_reset,
   input  logic            cfg_req,           // from the fabric domain
   input  logic            shadow_enable,     // fabric shadow, held while a round is open
   input  logic [1:0][4:0] shadow_u_last,
@@ -32,15 +31,16 @@ module tfu_handshake_compute (
 
   // ROUND
   // The acknowledge copies the request level, so the loop recovers by itself after either reset.
-  // A round also waits for the registered reset, so that an answer always comes with a snapshot.
+  // The acknowledge, the configuration copy and the snapshot all take the registered reset, so
+  // that an answer always comes with a snapshot and a clear never lets one load.
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (registered_reset) begin
       cfg_ack <= 1'b0;
       enable  <= 1'b0;
       u_last  <= {5'd31, 5'd31};
       v_last  <= {5'd31, 5'd31};
-    end else if (round && !registered_reset) begin
+    end else if (round) begin
       cfg_ack <= request_sync;
       enable  <= shadow_enable;
       u_last  <= shadow_u_last;

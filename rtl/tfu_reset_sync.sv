@@ -24,8 +24,8 @@ module tfu_reset_sync (
   assign reset = test_mode ? !rst_n : !second_stage;
 
   // REGISTERED RESET
-  // The assertion reaches the counters and their snapshot only through this
-  // register, so every bit of them sees it at the same edge.
+  // The assertion reaches the counters and the handshake rounds only through
+  // this register, so every bit of them sees it at the same edge.
 
   always_ff @(posedge clk) begin
     registered_reset <= reset;

@@ -165,11 +165,11 @@ name = "counters_reset_no_interlock"
 build = "python3 tests/faults/counters_reset_fault.py no_interlock"
 fails = "bench"
 
-# The snapshot loading on the plain reset again, and the counters cleared by
-# it. The reset-edge bench must find a mixture on each.
+# The registered reset made a plain copy of the reset, and the counters
+# cleared by the plain reset. The reset-edge bench must find a mixture on each.
 [[fault]]
-name = "snapshot_plain_reset"
-build = "python3 tests/faults/counters_reset_fault.py snapshot_plain_reset"
+name = "reset_not_registered"
+build = "python3 tests/faults/counters_reset_fault.py reset_not_registered"
 command = "make reset-edge"
 says = "RESET EDGE FAIL"
 
