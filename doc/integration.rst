@@ -266,7 +266,8 @@ Resets
      - asserted asynchronously, released inside through a synchronizer
        (bypassed when ``test_mode`` is 1)
    * - ``ahb_hresetn``
-     - 8 ``hclk`` cycles, both clocks running
+     - 8 ``hclk`` cycles, both clocks running, and 4 ``clk`` + 4 ``hclk``
+       high between two resets
      - the AHB HRESETn, released synchronously to ``hclk`` and timed as an
        AHB input, and a transfer in the first cycle after release is served
 

@@ -522,8 +522,8 @@ The compute side counts on ``clk``.
   transferred.
 
 A read returns the fabric copy, which lags by about one round. The value
-covers all cycles before some ``clk`` edge that lies between 8 hclk + 4 clk
-and 2 hclk before the start of the read's data phase. Successive reads do not
+covers every cycle that ends before some ``clk`` edge that lies between
+8 hclk + 4 clk and 2 hclk before the start of the read's data phase. Successive reads do not
 decrease except by wrapping. A read from 8 hclk + 4 clk after the last counted
 cycle returns the final count. The first round after a fabric reset copies
 the snapshot of the compute side's last round before that reset, which can

@@ -709,7 +709,8 @@ behind it is in reset.
   control state synchronously. In ``test_mode`` the synchronizer is bypassed
   and ``rst_n`` acts directly. ``tfu_reset_sync`` also registers the reset
   once more on ``clk``. This registered reset, one edge later, is the only
-  reset that the counters, the snapshot and the compute rounds see.
+  reset that the counters, the snapshot, ``cfg_ack`` and the configuration
+  copy see.
 * ``ahb_hresetn`` resets the fabric side as a synchronous reset on ``hclk``,
   with no synchronizer, so that a transfer in the first ``hclk`` cycle after
   its release is served.
@@ -717,14 +718,15 @@ behind it is in reset.
 A compute reset alone does the following.
 
 * It holds ``req_ready``, ``fill_ready`` and ``res_valid`` low.
-* It clears the pipeline, the fill-full flag and the configuration copy
-  (``ENABLE`` 0, all LASTs 31), and holds ``cfg_ack`` at 0. This takes
-  effect at the first ``clk`` edge even with ``res_ready`` held low, since
-  the control state is not behind a ``ready_q`` gate. Accepted requests are
+* It clears the pipeline and the fill-full flag at the first ``clk`` edge
+  after ``rst_n`` falls, or at the second where the fall reaches a register
+  inside its setup window, even with ``res_ready`` held low, since the
+  control state is not behind a ``ready_q`` gate. Accepted requests are
   dropped without a result.
-* The counters are cleared through the registered reset, from the second
-  ``clk`` edge. No compute round runs until the registered reset is released
-  too, one ``clk`` edge after the synchronized reset.
+* Through the registered reset, one edge later, it clears the counters and
+  the configuration copy (``ENABLE`` 0, all LASTs 31) and holds ``cfg_ack``
+  at 0. No compute round runs until the registered reset is released too,
+  one ``clk`` edge after the synchronized reset.
 * It drops a fill held in the fill register and leaves the buffer contents
   undefined. After ``rst_n``, upstream must clear its tags and refill every
   block before it requests.
@@ -743,20 +745,23 @@ A fabric reset alone does the following.
   working. The first round after release loads ``ENABLE`` 0. The request
   port closes and the requests already accepted complete.
 
-The synchronous reset of the control state clears the pipeline at the first
-``clk`` edge. The minimum lengths are set by the handshake loop. Its
-toggles must settle within a reset, so that no round reads a shadow or
-snapshot that is being written when the reset ends. The time is counted as
-follows.
+The minimum lengths are set by the handshake loop. Its toggles must settle
+within a reset, so that no round reads a shadow or snapshot that is being
+written when the reset ends. The time is counted as follows.
 
-1. The reset first acts at the next edge of its clock, within 1 cycle.
-2. The toggle that it forces to 0 is seen by the other side within 3 edges
-   of that side's clock, and that side may act once at the next edge.
+1. The reset forces its side's toggle to 0. ``rst_n`` does so through the
+   registered reset, within 3 ``clk`` edges of its fall, and
+   ``ahb_hresetn`` at the next ``hclk`` edge.
+2. The other side sees the change within 3 edges of its clock and may act
+   at the next edge. Under ``rst_n`` the fabric can act twice, once more on
+   the acknowledge that it saw before, and the second time is the later.
 3. The resulting toggle change is seen by the reset side within 3 edges of
    its clock.
 
-This is at most 4 clk + 4 hclk (11.8 ns at the functional clocks). The
-synchronizer's release delay is not counted, since ``test_mode`` bypasses it.
+This is at most 6 clk + 4 hclk for ``rst_n`` (13.7 ns at the functional
+clocks) and 4 clk + 4 hclk for ``ahb_hresetn`` (11.8 ns). The
+synchronizer's release delay is not counted, since ``test_mode`` bypasses
+it.
 
 .. list-table::
    :header-rows: 1
@@ -766,13 +771,16 @@ synchronizer's release delay is not counted, since ``test_mode`` bypasses it.
      - Why it is enough
    * - ``rst_n``
      - 16 ``clk`` cycles and 8 ``hclk`` cycles
-     - the longer of the two is at least 4 clk + 4 hclk for any ratio of the
-       clocks (16 clk covers it while hclk is at most 3 clk, and 8 hclk
+     - the longer of the two is at least 6 clk + 4 hclk for any ratio of the
+       clocks (16 clk covers it while hclk is at most 2.5 clk, and 8 hclk
        covers it otherwise)
    * - ``ahb_hresetn``
-     - 8 ``hclk`` cycles
+     - 8 ``hclk`` cycles, and at least 4 clk + 4 hclk high before it is
+       asserted again
      - at least 4 clk + 4 hclk while the ``clk`` period is not longer than
-       the ``hclk`` period, which holds in both modes
+       the ``hclk`` period, which holds in both modes. The time high lets
+       the compute side answer the round that the release starts (see
+       Counters across a compute reset).
 
 At power-up and after a scan shift both are asserted together, for these
 lengths.
@@ -791,11 +799,12 @@ Four parts of the design serve it.
 
 * The snapshot has no reset, so the assertion never clears it underneath a
   fabric round that copies it.
-* The counters and the snapshot see the compute reset only through the
-  registered reset, and SAMPLES counts on ``out_valid`` and ``ready_q``
-  without the asynchronous term of ``res_valid``. The snapshot loads when a
-  round is due and the registered reset is low, and the acknowledge and the
-  configuration copy load on the same condition.
+* The counters, the snapshot, ``cfg_ack`` and the configuration copy see the
+  compute reset only through the registered reset, and SAMPLES counts on
+  ``out_valid`` and ``ready_q`` without the asynchronous term of
+  ``res_valid``. The snapshot, the acknowledge and the configuration copy
+  load on one condition, a round due with the registered reset low, and the
+  registered reset's clear of ``cfg_ack`` blocks every load.
 * The fabric synchronizes ``compute_released`` through ``u_release_sync``
   into ``compute_reset`` and clears its copies while that is high. The clear
   has priority over a round's copy.
@@ -807,11 +816,10 @@ The assertion edge. ``rst_n`` falls at any time, and the synchronized reset
 rises asynchronously and reaches each register at its own time. A register
 whose next state depends on it may take the reset at E1 or only at E2,
 independently of its neighbours. The registers that do so are the
-acknowledge and the registered reset, single flops that each settle to one
-level within the cycle, and the configuration copy and the pipeline's
-control state, which stay in the compute domain and are cleared again at
-E2. The counters and the snapshot, whose value crosses to ``hclk``, have
-next states that depend on registers only.
+registered reset, a single flop that settles to one level within the cycle,
+and the pipeline's control state, which stays in the compute domain and is
+cleared again at E2. The counters, the snapshot and the acknowledge, whose
+values cross to ``hclk``, have next states that depend on registers only.
 
 * At each edge the snapshot either keeps its word or loads both counters as
   they were before that edge, on one condition formed from settled
@@ -824,10 +832,12 @@ next states that depend on registers only.
   E2. The last snapshot load is at E2, and it holds a count taken no later
   than E1.
 * The fabric copies the snapshot only at a round, when ``ack_sync`` shows an
-  answer. An answer comes with a snapshot load at the same edge, and the
-  reset's clear of ``cfg_ack`` leaves a word that was loaded at that edge or
-  earlier. The copy is made at least two ``hclk`` edges after the change,
-  from a word that no longer changes.
+  answer. Every snapshot load comes with an answer at the same edge, since
+  a load needs the round due and the registered reset low, and then
+  ``cfg_ack`` takes the request level. The registered reset's clear of
+  ``cfg_ack`` comes with no load, and no load follows it before the release.
+  The copy is made at least two ``hclk`` edges after the change, from a
+  word that no longer changes.
 
 Whether the copy or the fabric's clear comes first is left open, and either
 is allowed, because every word that the snapshot can hold then is a count

@@ -27,8 +27,10 @@ value, a count taken no later than the first ``clk`` edge after the fall,
 or 0, never a mixture. Counts taken after the release are back within
 12 ``clk`` + 13 ``hclk`` cycles. The interface specification's section on
 counters across a compute reset states the rule and keeps release 1.0's.
-Counters across a compute reset (ECO plan) derives the bounds, states what
-is left to metastability and describes the design. A reviewer who saw only
+The ECO plan derived the bounds and described the design. Its derivation
+missed the edge at which ``rst_n`` asserts (design review, row E5), and the
+specification's section Counters across a compute reset now holds the
+corrected one. A reviewer who saw only
 the requirements and the plan found four faults, entered with their fixes
 as E1 to E4 in the design review table.
 
