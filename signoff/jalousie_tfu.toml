@@ -165,8 +165,10 @@ name = "counters_reset_no_interlock"
 build = "python3 tests/faults/counters_reset_fault.py no_interlock"
 fails = "bench"
 
-# The registered reset made a plain copy of the reset, and the counters
-# cleared by the plain reset. The reset-edge bench must find a mixture on each.
+# The registered reset made a plain copy of the reset, the counters cleared
+# by the plain reset, and the acknowledge cleared by it. The reset-edge bench
+# must find a mixture on the first two, and a snapshot that changes within a
+# clk period before the fabric copies it on the third.
 [[fault]]
 name = "reset_not_registered"
 build = "python3 tests/faults/counters_reset_fault.py reset_not_registered"
@@ -176,5 +178,11 @@ says = "RESET EDGE FAIL"
 [[fault]]
 name = "counters_plain_reset"
 build = "python3 tests/faults/counters_reset_fault.py counters_plain_reset"
+command = "make reset-edge"
+says = "RESET EDGE FAIL"
+
+[[fault]]
+name = "acknowledge_plain_reset"
+build = "python3 tests/faults/counters_reset_fault.py acknowledge_plain_reset"
 command = "make reset-edge"
 says = "RESET EDGE FAIL"

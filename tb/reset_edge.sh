@@ -28,7 +28,7 @@ fi
 
 # RUN
 vvp -n "$out/reset_edge.vvp" "$@" > "$out/run.log" 2>&1
-grep '^PASS \|^FAIL \|ERROR\|differed\|checked\|failed$' "$out/run.log" | head -n 60
+grep '^PASS \|^FAIL \|ERROR\|differed\|checked\|failed$' "$out/run.log" | head -n 100
 last=$(tail -n 1 "$out/run.log")
 if [ "$last" = "RESET EDGE PASS" ]; then
   echo "RESET EDGE PASS"

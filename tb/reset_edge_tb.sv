@@ -10,11 +10,16 @@ module reset_edge_tb;
   localparam time SKEW = 20;                 // each rst_n fall from E1
   localparam time ACKNOWLEDGE_MARGIN = 20;   // case b: E2 ahead of e1
   localparam time DEPOSIT_MARGIN = 3;        // V2 deposit ahead of the first clk edge
-  localparam int TRIALS = 16;
+  localparam time ANSWER_MARGIN = 20;        // case c: answer away from hclk edges
+  localparam time COPY_MARGIN = 20;          // case c: E2 ahead of the copy at e1
+  localparam time SETTLE = 943;              // snapshot to fabric copy, one clk period
+  localparam int EDGE_TRIALS = 16;           // cases a and b
+  localparam int TRIALS = 32;
   localparam int RESET_HCLK = 13;
   localparam int RELEASED_HCLK = 48;
   localparam int LOAD_TIMEOUT_HCLK = 200;
   localparam int SEARCH_TIMEOUT_HCLK = 2000;
+  localparam int SEARCH_TIMEOUT_CLK = 4000;
   localparam time WATCHDOG = 40_000_000;
   localparam int REPORTED_ERRORS = 40;
 
@@ -64,6 +69,11 @@ module reset_edge_tb;
   // Trial
   bit          continue_late;
   bit          case_b;
+  bit          case_c;
+  bit          take_acknowledge;           // cfg_ack from the other copy
+  time         planned_copy_edge;          // case c: e1
+  bit          planned_copy_seen;
+  time         planned_copy_change;
   check_state_t check_state;
   logic [31:0] v1_samples;
   logic [31:0] v1_stalls;
@@ -96,7 +106,20 @@ module reset_edge_tb;
   logic [15:0] mix_stalls_low;
   logic [15:0] mix_stalls_high;
   logic        mix_stalls_low_full;
+  logic        taken_acknowledge;
   string       differing_registers;
+  int          acknowledge_differing_trials;
+  int          acknowledge_taken_trials;
+
+  // Snapshot stability, index 0 early and 1 late
+  bit          snapshot_changed [2];
+  time         snapshot_change [2];
+  time         copy_edge [2];
+  bit          copy_reported [2];
+  int          copies_checked;
+  int          stability_errors;
+  bit          closest_known;
+  time         closest_change;
 
   // Data phase
   bit          data_read;
@@ -378,6 +401,75 @@ module reset_edge_tb;
     end
   end
 
+  // SNAPSHOT STABILITY
+  // The snapshot to fabric copy paths are bounded to one clk period, so at each
+  // hclk edge at which a fabric copy loads from the snapshot, the snapshot must
+  // have held for that long. A zero-delay read would return the new word and
+  // hide a copy that silicon takes with bits in flight. A change in the copy
+  // edge's own time step is an error too, whichever of the two Icarus runs first.
+
+  function automatic bit copying(input logic round, input logic counts_stale, input logic compute_reset);
+    return (round & !counts_stale & !compute_reset) !== 1'b0;
+  endfunction
+
+  task automatic stability_error(input string copy_name, input time change_time);
+    errors++;
+    trial_errors++;
+    stability_errors++;
+    if (errors <= REPORTED_ERRORS) begin
+      $display("RESET EDGE ERROR %0t: %s %s copied the snapshot %0d ps after it changed at %0t, settle bound %0d ps",
+               $time, trial_name, copy_name, $time - change_time, change_time, SETTLE);
+    end
+  endtask
+
+  task automatic check_copy(input int index, input string copy_name);
+    copies_checked++;
+    copy_edge[index] = $time;
+    copy_reported[index] = 1'b0;
+    if (snapshot_changed[index]) begin
+      if (!closest_known || $time - snapshot_change[index] < closest_change) begin
+        closest_known = 1'b1;
+        closest_change = $time - snapshot_change[index];
+      end
+      if ($time - snapshot_change[index] < SETTLE) begin
+        stability_error(copy_name, snapshot_change[index]);
+        copy_reported[index] = 1'b1;
+      end
+    end
+    if (index == int'(continue_late) && $time == planned_copy_edge) begin
+      planned_copy_seen = 1'b1;
+      planned_copy_change = snapshot_changed[index] ? snapshot_change[index] : 0;
+    end
+  endtask
+
+  task automatic note_snapshot_change(input int index, input string copy_name);
+    snapshot_changed[index] = 1'b1;
+    snapshot_change[index] = $time;
+    if (copy_edge[index] == $time && !copy_reported[index]) begin
+      stability_error(copy_name, $time);
+      copy_reported[index] = 1'b1;
+    end
+  endtask
+
+  always @(posedge hclk) begin
+    if (copying(early.u_handshake_fabric.round, early.u_handshake_fabric.counts_stale,
+                early.u_handshake_fabric.compute_reset)) begin
+      check_copy(0, "early");
+    end
+    if (copying(late.u_handshake_fabric.round, late.u_handshake_fabric.counts_stale,
+                late.u_handshake_fabric.compute_reset)) begin
+      check_copy(1, "late");
+    end
+  end
+
+  always @(early.u_handshake_compute.snapshot_samples or early.u_handshake_compute.snapshot_stalls) begin
+    note_snapshot_change(0, "early");
+  end
+
+  always @(late.u_handshake_compute.snapshot_samples or late.u_handshake_compute.snapshot_stalls) begin
+    note_snapshot_change(1, "late");
+  end
+
   // VALUES
   // V1 and V2 share set bits, so that no mixture of them is 0, and V1 has a bit
   // that V2 lacks, so that no mixture of V2 and 0 is V1. Every half differs in
@@ -479,6 +571,7 @@ module reset_edge_tb;
   // TORN STATE
   // Each bit of the snapshot and of the counters from one copy or the other,
   // written into the continuing copy. A released variable keeps the value.
+  // cfg_ack is one flop, so in some trials it is taken whole from the other copy.
 
   `define TEAR(register, mixed, label) \
     begin \
@@ -509,6 +602,26 @@ module reset_edge_tb;
     `TEAR(u_result_port.stalls_low, mix_stalls_low, "stalls_low")
     `TEAR(u_result_port.stalls_high, mix_stalls_high, "stalls_high")
     `TEAR(u_result_port.stalls_low_full, mix_stalls_low_full, "stalls_low_full")
+
+    // ACKNOWLEDGE
+    if ($isunknown(early.cfg_ack) || $isunknown(late.cfg_ack)) begin
+      setup_error("cfg_ack is unknown at E1");
+    end
+    if (take_acknowledge) begin
+      taken_acknowledge = continue_late ? early.cfg_ack : late.cfg_ack;
+    end else begin
+      taken_acknowledge = continue_late ? late.cfg_ack : early.cfg_ack;
+    end
+    if (early.cfg_ack !== late.cfg_ack) begin
+      acknowledge_differing_trials++;
+      if (take_acknowledge) begin
+        acknowledge_taken_trials++;
+        differing_registers = {differing_registers, " cfg_ack(taken)"};
+      end else begin
+        differing_registers = {differing_registers, " cfg_ack(kept)"};
+      end
+    end
+
     if (continue_late) begin
       force late.u_handshake_compute.snapshot_samples = mix_snapshot_samples;
       force late.u_handshake_compute.snapshot_stalls = mix_snapshot_stalls;
@@ -518,6 +631,9 @@ module reset_edge_tb;
       force late.u_result_port.stalls_low = mix_stalls_low;
       force late.u_result_port.stalls_high = mix_stalls_high;
       force late.u_result_port.stalls_low_full = mix_stalls_low_full;
+      if (take_acknowledge) begin
+        force late.u_handshake_compute.cfg_ack = taken_acknowledge;
+      end
       #1;
       release late.u_handshake_compute.snapshot_samples;
       release late.u_handshake_compute.snapshot_stalls;
@@ -527,6 +643,9 @@ module reset_edge_tb;
       release late.u_result_port.stalls_low;
       release late.u_result_port.stalls_high;
       release late.u_result_port.stalls_low_full;
+      if (take_acknowledge) begin
+        release late.u_handshake_compute.cfg_ack;
+      end
     end else begin
       force early.u_handshake_compute.snapshot_samples = mix_snapshot_samples;
       force early.u_handshake_compute.snapshot_stalls = mix_snapshot_stalls;
@@ -536,6 +655,9 @@ module reset_edge_tb;
       force early.u_result_port.stalls_low = mix_stalls_low;
       force early.u_result_port.stalls_high = mix_stalls_high;
       force early.u_result_port.stalls_low_full = mix_stalls_low_full;
+      if (take_acknowledge) begin
+        force early.u_handshake_compute.cfg_ack = taken_acknowledge;
+      end
       #1;
       release early.u_handshake_compute.snapshot_samples;
       release early.u_handshake_compute.snapshot_stalls;
@@ -545,6 +667,9 @@ module reset_edge_tb;
       release early.u_result_port.stalls_low;
       release early.u_result_port.stalls_high;
       release early.u_result_port.stalls_low_full;
+      if (take_acknowledge) begin
+        release early.u_handshake_compute.cfg_ack;
+      end
     end
   endtask
 
@@ -553,10 +678,18 @@ module reset_edge_tb;
     logic [31:0] snapshot_stalls;
     logic [31:0] samples;
     logic [31:0] stalls;
+    logic        acknowledge;
+    logic        acknowledge_seen;
     snapshot_samples = continue_late ? late.snapshot_samples : early.snapshot_samples;
     snapshot_stalls = continue_late ? late.snapshot_stalls : early.snapshot_stalls;
     samples = continue_late ? late.samples : early.samples;
     stalls = continue_late ? late.stalls : early.stalls;
+    acknowledge = continue_late ? late.cfg_ack : early.cfg_ack;
+    acknowledge_seen = continue_late ? late.u_handshake_fabric.cfg_ack : early.u_handshake_fabric.cfg_ack;
+    if (acknowledge !== taken_acknowledge || acknowledge_seen !== taken_acknowledge) begin
+      setup_error($sformatf("cfg_ack is %b, %b at the fabric, in the continuing copy after the tear, expected %b",
+                            acknowledge, acknowledge_seen, taken_acknowledge));
+    end
     if (snapshot_samples !== mix_snapshot_samples || snapshot_stalls !== mix_snapshot_stalls
         || samples !== {mix_samples_high, mix_samples_low} || stalls !== {mix_stalls_high, mix_stalls_low}) begin
       errors++;
@@ -626,16 +759,42 @@ module reset_edge_tb;
     bit found;
     int waited;
     bit previous_request;
+    bit previous_acknowledge;
     bit e3_stalls;
+    time answer_edge;
+    time answer_hclk_edge;
+    int pattern;
+    string case_name;
+    string acknowledge_name;
+    string copy_note;
     string torn_list;
     string read_list;
     string read_class;
 
-    case_b = trial % 2;
-    continue_late = (trial / 2) % 2;
-    e3_stalls = (trial / 4) % 2;
-    trial_name = $sformatf("trial %0d (case %s, continuing %s)", trial, case_b ? "b" : "a", continue_late ? "late" : "early");
+    // Cases a and b first, then case c. In each the pattern below repeats twice.
+    case_c = trial >= EDGE_TRIALS;
+    pattern = case_c ? trial - EDGE_TRIALS : trial;
+    case_b = !case_c && trial % 2;
+    if (case_c) begin
+      take_acknowledge = pattern % 2;
+      continue_late = (pattern / 2) % 2;
+      e3_stalls = (pattern / 4) % 2;
+    end else begin
+      continue_late = (trial / 2) % 2;
+      e3_stalls = (trial / 4) % 2;
+      take_acknowledge = (trial / 8) % 2;
+    end
+    case_name = case_c ? "c" : case_b ? "b" : "a";
+    acknowledge_name = "";
+    if (take_acknowledge) begin
+      acknowledge_name = continue_late ? ", cfg_ack from early" : ", cfg_ack from late";
+    end
+    trial_name = $sformatf("trial %0d (case %s, continuing %s%s)", trial, case_name, continue_late ? "late" : "early",
+                           acknowledge_name);
     trial_errors = 0;
+    planned_copy_edge = 0;
+    planned_copy_seen = 1'b0;
+    planned_copy_change = 0;
     edge_index = 0;
     for (int index = 1; index <= 4; index++) begin
       edge_time[index] = 0;
@@ -674,7 +833,7 @@ module reset_edge_tb;
     // the acknowledge synchronizer at e1 too.
     found = 1'b0;
     waited = 0;
-    while (!found && waited < SEARCH_TIMEOUT_HCLK) begin
+    while (!case_c && !found && waited < SEARCH_TIMEOUT_HCLK) begin
       @(posedge hclk);
       waited++;
       previous_request = early.cfg_req;
@@ -691,6 +850,33 @@ module reset_edge_tb;
                 && (!case_b || e1 > e1_clk_edge + CLK_PERIOD + ACKNOWLEDGE_MARGIN);
       end
     end
+
+    // FIND AN ANSWER
+    // Case c: the compute side answers the open round with level 1 at
+    // answer_edge. The fabric copies the snapshot at its third hclk edge after
+    // that, which must be e1, and E2 is the last clk edge before the copy.
+    waited = 0;
+    while (case_c && !found && waited < SEARCH_TIMEOUT_CLK) begin
+      @(posedge clk);
+      waited++;
+      previous_acknowledge = early.cfg_ack;
+      #1;
+      if (previous_acknowledge === 1'b0 && early.cfg_ack === 1'b1) begin
+        answer_edge = $time - 1;
+        answer_hclk_edge = next_hclk_edge(answer_edge);
+        planned_copy_edge = answer_hclk_edge + 2 * HCLK_PERIOD;
+        e1_clk_edge = next_clk_edge(planned_copy_edge - CLK_PERIOD) - CLK_PERIOD;
+        fall_early = e1_clk_edge - SKEW;
+        fall_late = e1_clk_edge + SKEW;
+        e1 = next_hclk_edge(fall_late);
+        found = answer_hclk_edge - answer_edge >= ANSWER_MARGIN
+                && answer_edge + HCLK_PERIOD - answer_hclk_edge >= ANSWER_MARGIN
+                && planned_copy_edge - (e1_clk_edge + CLK_PERIOD) >= COPY_MARGIN
+                && e1 == planned_copy_edge
+                && next_hclk_edge(fall_early) == e1;
+      end
+    end
+
     if (!found) begin
       setup_error("found no round to reset across");
       return;
@@ -718,7 +904,12 @@ module reset_edge_tb;
       force early.u_handshake_fabric.u_release_sync.first_stage = 1'b1;
     end
     wait_until(fall_early);
-    if (case_b) begin
+    if (case_c) begin
+      if (!(early.u_handshake_compute.request_sync === 1'b1 && early.cfg_ack === 1'b1 && early.cfg_req === 1'b1
+            && early.u_handshake_fabric.acknowledge_sync === 1'b1 && early.u_handshake_fabric.counts_stale === 1'b0)) begin
+        setup_error("case c needs request_sync, cfg_ack, cfg_req and acknowledge_sync at 1 and counts_stale 0 before E1");
+      end
+    end else if (case_b) begin
       if (!(early.u_handshake_compute.request_sync === 1'b1 && early.u_handshake_compute.u_request_sync.first_stage === 1'b0
             && early.cfg_ack === 1'b1 && early.cfg_req === 1'b0)) begin
         setup_error("case b needs request_sync 1 changing to 0 at E1 and cfg_ack 1");
@@ -742,7 +933,7 @@ module reset_edge_tb;
     if (last_clk_edge != e1_clk_edge) begin
       setup_error($sformatf("no clk edge at the planned E1 %0t", e1_clk_edge));
     end
-    if (!case_b && (early.cfg_ack !== 1'b0 || late.cfg_ack !== 1'b0)) begin
+    if (!case_b && !case_c && (early.cfg_ack !== 1'b0 || late.cfg_ack !== 1'b0)) begin
       setup_error("cfg_ack is not 0 after E1 in case a");
     end
     tear();
@@ -809,6 +1000,14 @@ module reset_edge_tb;
     if (held_samples !== v1_samples || held_stalls !== v1_stalls) begin
       setup_error("the registers did not hold V1 at the fall");
     end
+    copy_note = "";
+    if (case_c) begin
+      if (!planned_copy_seen) begin
+        setup_error($sformatf("the continuing copy did not copy the snapshot at e1 %0t", planned_copy_edge));
+      end
+      copy_note = $sformatf(", copy at e1 %0d ps after E2, snapshot last changed at %0t",
+                            planned_copy_edge - (e1_clk_edge + CLK_PERIOD), planned_copy_change);
+    end
 
     // AFTER THE RELEASE
     repeat (RELEASED_HCLK) begin
@@ -835,8 +1034,8 @@ module reset_edge_tb;
         read_list = {read_list, $sformatf(" e%0d SAMPLES %s", index, read_class)};
       end
     end
-    $display("%s %s: E1 %0t, e1 %0t, copies differ in [%s ], reads%s",
-             trial_errors == 0 ? "PASS" : "FAIL", trial_name, e1_clk_edge, e1, torn_list, read_list);
+    $display("%s %s: E1 %0t, e1 %0t, copies differ in [%s ], reads%s%s",
+             trial_errors == 0 ? "PASS" : "FAIL", trial_name, e1_clk_edge, e1, torn_list, read_list, copy_note);
   endtask
 
   // WATCHDOG
@@ -861,6 +1060,21 @@ module reset_edge_tb;
     across_reads = 0;
     continue_late = 1'b0;
     case_b = 1'b0;
+    case_c = 1'b0;
+    take_acknowledge = 1'b0;
+    planned_copy_edge = 0;
+    acknowledge_differing_trials = 0;
+    acknowledge_taken_trials = 0;
+    copies_checked = 0;
+    stability_errors = 0;
+    closest_known = 1'b0;
+    closest_change = 0;
+    for (int index = 0; index < 2; index++) begin
+      snapshot_changed[index] = 1'b0;
+      snapshot_change[index] = 0;
+      copy_edge[index] = 0;
+      copy_reported[index] = 1'b1;
+    end
     check_state = QUIET;
     address_offset = 0;
     edge_index = 0;
@@ -924,6 +1138,14 @@ module reset_edge_tb;
     if (across_reads < 3 * TRIALS) begin
       errors++;
       $display("RESET EDGE ERROR: fewer reads from e1 to e3 than trials need");
+    end
+    $display("cfg_ack differed at E1 in %0d trials and was taken from the other copy in %0d",
+             acknowledge_differing_trials, acknowledge_taken_trials);
+    $display("%0d snapshot copies checked for stability, %0d too early, closest %0d ps after a change",
+             copies_checked, stability_errors, closest_change);
+    if (copies_checked < 2 * TRIALS || !closest_known) begin
+      errors++;
+      $display("RESET EDGE ERROR: fewer snapshot copies checked for stability than trials need");
     end
     if (errors == 0) begin
       $display("RESET EDGE PASS");
