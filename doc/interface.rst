@@ -523,11 +523,13 @@ The compute side counts on ``clk``.
 
 A read returns the fabric copy, which lags by about one round. The value
 covers every cycle that ends before some ``clk`` edge that lies between
-8 hclk + 4 clk and 2 hclk before the start of the read's data phase. Successive reads do not
-decrease except by wrapping. A read from 8 hclk + 4 clk after the last counted
-cycle returns the final count. The first round after a fabric reset copies
-the snapshot of the compute side's last round before that reset, which can
-be older than this bound, and the round after it brings the bound back.
+8 hclk + 4 clk and 2 hclk before the start of the read's data phase.
+Successive reads do not decrease except by wrapping. A read from
+8 hclk + 4 clk after the last counted cycle returns the final count. The
+first round after a fabric reset copies the snapshot of the compute side's
+last round, which may be from before the fabric reset or from early in it
+and can be older than this bound, and the round after it brings the bound
+back.
 
 AHB accesses back to back
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,8 +567,9 @@ specification gives the minimum lengths and their derivation.
        after ``rst_n`` rises (at once in ``test_mode``). ``fill_ready`` may
        be high from the cycle that this edge begins. The first compute round
        then loads the configuration of the fabric's last round, and the
-       request port opens if ENABLE is 1. Writes made during the reset
-       arrive one round later. SAMPLES and STALLS follow Counters across a
+       request port opens if ENABLE is 1. A write made during the reset, or
+       less than 4 hclk + 8 clk before ``rst_n`` falls, reaches the compute
+       side with the first or the second compute round after the release. SAMPLES and STALLS follow Counters across a
        compute reset below. Upstream clears its tags and refills every block
        before it requests.
    * - ``ahb_hresetn`` alone

@@ -658,7 +658,11 @@ synchronizers, and the wide values are qualified by them.
      - clk
      - hclk
      - ``tfu_sync``, two flops, no reset
-     - as ``cfg_req``, in the other direction
+     - as ``cfg_req``, in the other direction. A round answered at the edge
+       before the registered reset rises gives a pulse of one ``clk`` cycle,
+       which the fabric may miss or see; if it sees it, the fabric's clear
+       of its copies, from the release synchronizer, comes first (see
+       Counters across a compute reset)
    * - shadow (21 bits)
      - hclk
      - clk
@@ -685,7 +689,9 @@ synchronizers, and the wide values are qualified by them.
      - hclk
      - ``tfu_sync`` (``u_release_sync``), two flops, no reset
      - a level that falls asynchronously with ``rst_n`` and rises once per
-       release, held for at least two ``hclk`` periods each way
+       release. A high time shorter than two ``hclk`` periods between two
+       resets may be missed or seen for one cycle, and a round in that cycle
+       copies nothing, so either is safe
    * - ``ahb_hresetn``
      - hclk
      - hclk
@@ -693,6 +699,9 @@ synchronizers, and the wide values are qualified by them.
      - released synchronously to ``hclk`` by the AHB master and timed as an
        AHB input
 
+Every path from ``rst_n`` is bounded to one ``clk`` period, through the
+reset synchronizer's asynchronous clear and the ``test_mode`` selection to
+the registered reset, the control state and the ready and valid outputs.
 The data paths of the shadow and the snapshot, and the paths into the first
 synchronizer flops, the release's included, are bounded to one ``clk`` period (0.943 ns) without clock
 latency and have no hold check. The qualified data thus settles before the
