@@ -134,6 +134,10 @@ set crossing_limit 943
 # rst_n asserts asynchronously and is released through the reset synchronizer.
 # In test_mode it also reaches the control registers and the ready and valid
 # outputs directly, so it is bounded by one period of the mode's clk.
+# OpenSTA times no path through an asynchronous clear unless told to, and the
+# bound must also cover the assertion's path through the synchronizer's clear
+# to the registered reset and the control registers.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold relation to one.
 set_false_path -hold -from [get_ports rst_n]

@@ -167,10 +167,11 @@ among them.
        Without one, the registered reset could rise at E3 and a port could
        take a transfer at E2.
      - moderate
-     - The plan states the bound that the SDC sets on every path from
-       ``rst_n``, one ``clk`` period without clock latency, which includes
-       these.
-     - sign-off timing of the ``rst_n`` bound (run 030)
+     - OpenSTA timed no path through the synchronizer's asynchronous clear,
+       so the SDC's bound on every path from ``rst_n``, one ``clk`` period
+       without clock latency, missed these. The SDC enables the clear arcs
+       in timing, and the plan states the bound.
+     - sign-off timing of the ``rst_n`` bound at SS, TT and FF (run 030)
    * - E12
      - The crossing table said that ``cfg_ack`` holds until acknowledged and
        that ``compute_released`` holds two ``hclk`` periods. A round answered
@@ -399,10 +400,11 @@ among them.
        Without one, the registered reset could rise at E3 and a port could
        take a transfer at E2.
      - moderate
-     - The plan states the bound that the SDC sets on every path from
-       ``rst_n``, one ``clk`` period without clock latency, which includes
-       these.
-     - sign-off timing of the ``rst_n`` bound (run 030)
+     - OpenSTA timed no path through the synchronizer's asynchronous clear,
+       so the SDC's bound on every path from ``rst_n``, one ``clk`` period
+       without clock latency, missed these. The SDC enables the clear arcs
+       in timing, and the plan states the bound.
+     - sign-off timing of the ``rst_n`` bound at SS, TT and FF (run 030)
    * - E12
      - The crossing table said that ``cfg_ack`` holds until acknowledged and
        that ``compute_released`` holds two ``hclk`` periods. A round answered
