@@ -75,12 +75,46 @@ TFU_ECO_ORFS = taskset -c $(TFU_CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW
 flow-eco: flow-final
 	$(MAKE) -f $(TFU_ROOT)/Makefile $(TFU_FINAL)/6_final.gds
 
-$(TFU_FINAL)/6_1_fill.odb: $(TFU_RESULTS)/6_1_fill.odb $(TFU_RESULTS)/route.guide $(TFU_ROOT)/flow/eco.tcl
+$(TFU_FINAL)/6_1_eco.odb: $(TFU_RESULTS)/6_1_fill.odb $(TFU_RESULTS)/route.guide $(TFU_ROOT)/flow/eco.tcl
 	mkdir -p $(TFU_FINAL)
 	cp $(TFU_RESULTS)/6_1_fill.odb $(TFU_FINAL)/6_0_start.odb
 	cp $(TFU_RESULTS)/6_1_fill.sdc $(TFU_FINAL)/6_0_start.sdc
 	$(TFU_ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco TFU_ECO_HOLD_MARGIN=14 TFU_ECO_BANK_HOLD_MARGIN=10 \
 	  TFU_ECO_GUIDES=$(TFU_RESULTS)/route.guide
+	mv $(TFU_FINAL)/6_1_fill.odb $(TFU_FINAL)/6_1_eco.odb
+
+# HOLD TOUCH-UP
+# Routing the whole block again in the ECO stage moves the clock leaf wires,
+# which can take a scan link's hold below the margin (run 030). A timing
+# session on the ECO stage's extraction lists the endpoints under 14 ps at
+# either corner, and a repair session buffers only the signal nets of their
+# paths, with every other cell locked. The new cells' nets are then routed
+# with every kept wire FIXED but those beside a new cell, as the
+# counters_reset ECO did, so that the clock wires stay as they were timed.
+# With no endpoint under the margin the database goes on unchanged.
+TFU_HOLD_LOGS = $(TFU_WORK)/logs/asap7/jalousie_tfu/eco
+TFU_HOLD_WIRES = taskset -c $(TFU_CPUS) openroad -python -exit $(TFU_ROOT)/scripts/eco_wire_type.py
+
+$(TFU_FINAL)/6_1_fill.odb: $(TFU_FINAL)/6_1_eco.odb $(TFU_ROOT)/flow/hold_timing.tcl $(TFU_ROOT)/flow/hold_repair.tcl \
+  $(TFU_ROOT)/flow/hold_route.tcl $(TFU_ROOT)/flow/hold_fill.tcl
+	$(TFU_ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/hold_timing.tcl RUN_LOG_NAME_STEM=6_1_hold_timing TFU_HOLD_MARGIN=14
+	$(TFU_ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=6_1_hold_repair TFU_HOLD_MARGIN=14
+	grep -q '^# [0-9]* cells added by the hold repair' $(TFU_FINAL)/6_1_hold_nets.txt
+	if grep -q '^net ' $(TFU_FINAL)/6_1_hold_nets.txt; then \
+	  taskset -c $(TFU_CPUS) openroad -python -exit $(TFU_ROOT)/scripts/eco_route_risk.py $(TFU_FINAL)/6_1_hold_repair.odb \
+	    $(TFU_FINAL)/6_1_hold_touched_nets.txt $(TFU_FINAL)/6_1_hold_risk_nets.txt > $(TFU_HOLD_LOGS)/6_1_hold_risk.log 2>&1 && \
+	  grep '^ECO: .* nets end a wire' $(TFU_HOLD_LOGS)/6_1_hold_risk.log && \
+	  $(TFU_HOLD_WIRES) fix $(TFU_FINAL)/6_1_hold_repair.odb $(TFU_FINAL)/6_1_hold_fixed.odb $(TFU_FINAL)/6_1_eco.odb \
+	    $(TFU_FINAL)/6_1_hold_touched_nets.txt $(TFU_FINAL)/6_1_hold_risk_nets.txt \
+	    $(TFU_FINAL)/6_1_hold_near_nets.txt $(TFU_FINAL)/6_1_hold_movable_risk_nets.txt > $(TFU_HOLD_LOGS)/6_1_hold_fixed.log 2>&1 && \
+	  grep '^ECO: .* wires written as FIXED' $(TFU_HOLD_LOGS)/6_1_hold_fixed.log && \
+	  $(TFU_ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/hold_route.tcl RUN_LOG_NAME_STEM=6_1_hold_route && \
+	  $(TFU_HOLD_WIRES) release $(TFU_FINAL)/6_1_hold_routed_fixed.odb $(TFU_FINAL)/6_1_hold_routed.odb > $(TFU_HOLD_LOGS)/6_1_hold_released.log 2>&1 && \
+	  grep '^ECO: .* wires written as ROUTED' $(TFU_HOLD_LOGS)/6_1_hold_released.log && \
+	  $(TFU_ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/hold_fill.tcl RUN_LOG_NAME_STEM=6_1_hold_fill || exit 1; \
+	else \
+	  cp $(TFU_FINAL)/6_1_eco.odb $(TFU_FINAL)/6_1_fill.odb || exit 1; \
+	fi
 	cp $(TFU_FINAL)/6_0_start.sdc $(TFU_FINAL)/6_1_fill.sdc
 
 $(TFU_FINAL)/6_final.gds: $(TFU_FINAL)/6_1_fill.odb

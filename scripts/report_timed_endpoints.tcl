@@ -22,14 +22,18 @@ if {$mode eq "shift"} {
 source $::env(TFU_ENDPOINT_SDC)
 
 # TIMED REGISTER INPUTS
-# A register input is timed when it has a finite slack. Inputs are counted by
-# pin, so D, SI and SE appear apart.
+# A register input is timed when it has a finite slack. Flop inputs are
+# counted by pin, so D, SI and SE appear apart, and the banks' inputs
+# together.
 proc finite {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 set counts [dict create]
 foreach pin [all_registers -data_pins] {
   set name [get_property $pin lib_pin_name]
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set name bank
+  }
   foreach check {max min} {
     set key "$name $check"
     if {![dict exists $counts $key]} {
