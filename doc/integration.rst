@@ -325,7 +325,10 @@ Scan
 * The banks are not in any chain and have no built-in test in the
   block. The chip's memory test can reach them only through the fill and
   request ports, as a function would. A memory test for them is open.
-* In ``func``, ``scan_en`` and ``test_mode`` are held at 0.
+* In ``func``, ``scan_en`` and ``test_mode`` are held at 0. In ``shift``
+  the SDC holds ``SE`` at 1 on the scan flops' pins, not on the ``scan_en``
+  port, because a clock gate whose ``SE`` is a constant 1 passes no clock in
+  OpenSTA and the registers behind it would go untimed.
 
 The chain description (``jalousie_tfu.scan_chains``) is plain text with one
 record a line, and a line that begins with ``#`` is a comment. The ``shift``
@@ -352,26 +355,29 @@ check among them, and ``signoff run --release`` passed on the ECO with
 nothing open. Release 1.0 was built from commit f8bdfd1 in run 020. Each
 release note lists what was not run and the known weaknesses.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 changes one behaviour: SAMPLES and STALLS are defined in every
-``hclk`` cycle across a compute reset, as the interface specification's
-section on counters across a compute reset states. It is made as an ECO on
-release 1.0's routed database, and a chip that integrated 1.0 sees these
+Release 1.2 closes two faults of release 1.1 and is built by a new run from
+RTL, not as an ECO. A chip that integrated release 1.1 sees these
 differences.
 
-* Ports, pins, pin order, outline and the placement of every 1.0 cell are
-  unchanged. The supply mesh and the clock trees are unchanged, with three
-  new flops on the ``hclk`` tree.
-* Chain 16 has 120 flops instead of 117. Chains 0 to 15 are unchanged. The
-  new chain description gives the order.
-* The compute reset's release now also enters the ``hclk`` domain through a
-  two-flop synchronizer inside the block. No constraint between the two
-  clocks is needed at the chip level.
+* Ports, pins, pin order, outline and the supply mesh are as before. The
+  placement, the clock trees and the routing are new, and so are the views.
+* The counters, their snapshot, ``cfg_ack`` and the configuration copy take
+  the compute reset through one register, one ``clk`` edge after the
+  synchronized reset. SAMPLES and STALLS keep the rule of the interface
+  specification, which a read can now rely on at the edge at which
+  ``rst_n`` asserts. The first compute round after a release comes one
+  ``clk`` edge later.
+* The shift SDC holds ``SE`` at 1 on the scan flops' pins instead of the
+  ``scan_en`` port, so that the clock gates pass the clock and every chain
+  link and chain end is timed in ``shift``. A chip-level shift timing should
+  do the same: a constant 1 on the ``scan_en`` port disables every gate's
+  ``CLK`` to ``GCLK`` arc in OpenSTA.
+* Both SDCs enable OpenSTA's preset and clear arcs, so that the one-period
+  bound on ``rst_n`` also covers its path through the reset synchronizer's
+  asynchronous clear.
+* ``ahb_hresetn`` must stay high for 4 ``clk`` + 4 ``hclk`` between two
+  fabric resets.
 * The minimum reset lengths are unchanged.
-
-The ECO added 470 cells and removed 326, moved no cell of release 1.0 and
-routed 1,025 nets again: the 678 nets that it touches, the removed gates'
-nets, and 21 kept nets beside the new cells (run 028). Every other wire of
-release 1.0 is unchanged. The figures in these notes are release 1.1's.

@@ -1,8 +1,12 @@
 # CLOCK WIRES
-# The tree is routed on M5 to M7, so its wires are estimated on M5 in place
-# of the platform's 51 ohm/um average, which is close to M2's and makes the
-# tree over-buffered.
-set_wire_rc -clock -layer M5
+# The tree's wires are estimated on M3, between M5's 19 ohm/um and the
+# platform's 51 ohm/um average, which makes the tree over-buffered. The
+# routed tree runs on M5 to M7 but reaches every load through a via stack,
+# and its extracted nets came to about 36 ohm/um. Estimated on M5, two long
+# branch wires were 38 ps slower routed than estimated, and the global skew
+# at SS rose from 58.6 ps at the tree to 86.3 ps routed (run 030); on M3 it
+# was 56.2 ps routed on the same placement.
+set_wire_rc -clock -layer M3
 
 # BANK CLOCK PINS
 # The tree builder would give the banks a macro tree of their own, clocked

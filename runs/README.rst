@@ -316,3 +316,13 @@ layout-picture``.
      - \-
      - \-
      - :doc:`029-counters-reset-repair-probe-fixed-wires`
+   * - 030
+     - 79ef120
+     - new run from RTL with the registered reset and the shift constraints, on a clean clone: SIGNOFF FAIL on hold (-9.5 ps at FF on one scan link, after the ECO stage routed the block again) and on the planted clock fault, which the clock-tree check's own failure hides; clk global skew 86.3 ps at SS against 70 ps; shift now times all 3,667 chain links, against 804 with release 1.1's SDC
+     - +12.9
+     - 0.0
+     - -9.5
+     - 0
+     - 0
+     - 4,861
+     - :doc:`030-new-run-registered-reset`
