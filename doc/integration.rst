@@ -16,11 +16,9 @@ Hand-off views
 The repository's Makefile builds every view from a clean checkout with
 ``make views``, which also writes ``MANIFEST.txt`` with each file's size,
 SHA-256 and the commit it was built from. ``make signoff`` builds the same
-views and then signs the block off. The views go to ``build/flow/handoff/``,
-and release 1.1's, built by ``make eco-views`` from the counters_reset ECO's
-database, to ``build/flow/handoff_counters_reset/``. The figures below are
-from run 028, which built release 1.1 and signed it off. Release 1.0's
-figures (run 020) are in its release note.
+views and then signs the block off. The views go to ``build/flow/handoff/``.
+The figures below are from run 031, which built release 1.2. Release 1.1's
+(run 028) and 1.0's (run 020) are in their release notes.
 
 .. list-table::
    :header-rows: 1
@@ -72,10 +70,10 @@ setup.
    * - View
      - Checked against
    * - GDS, SPEF, netlist
-     - sign-off's DRC, LVS, extraction and timing of the same layout (run 028)
+     - sign-off's DRC, LVS, extraction and timing of the same layout (run 031)
    * - Chain description
      - the scan shift simulation through every chain of the final netlist
-       (run 028)
+       (run 031)
    * - LEF
      - ``make check-views``: size equal to the die and 3:2, every port a pin
        on its edge and layer, supply pins on M9, obstructions on M1 to M7
@@ -89,8 +87,11 @@ setup.
 Each input pin of the Liberty views carries the port net's capacitance as
 a range, so that the chip's driver sees the smaller load on early paths
 as the block's own timing does. Through the views every port group's worst
-setup and hold slack agrees with the block's own within 0.14 ps at SS and
-0.08 ps at FF (run 028).
+setup and hold slack agrees with the block's own within 0.11 ps at SS but
+``fill_ready``'s output setup, 51.21 ps through the slow view against
+31.80 ps in the block, on a path from ``rst_n`` through the reset
+synchronizer's clear (run 031). The views also carry a setup arc on
+``rst_n`` from ``hclk``. Both are open.
 
 The banks have only a typical timing view. Timing at SS and FF takes them 10%
 slower, and each figure that rests on them is an estimate.
@@ -210,8 +211,8 @@ The views assume that each clock arrives at its pin with no source
 latency. The insertion delay from the pin to the registers is inside the
 views' arcs, so the chip's tree balances the pin against its own
 registers by these figures. Each clock pin drives one ``BUFx24`` beside it,
-which drives the block's tree (run 028, mean over the 3,548 registers on
-``clk`` and the 120 registers on ``hclk``):
+which drives the block's tree (run 031, mean over the 3,549 registers and
+8 banks on ``clk`` and the 120 registers on ``hclk``):
 
 .. list-table::
    :header-rows: 1
@@ -221,30 +222,30 @@ which drives the block's tree (run 028, mean over the 3,548 registers on
      - TT
      - FF
    * - ``clk`` insertion, mean (registers' min to max)
-     - 298.8 ps (270.3 to 334.7)
-     - 227.0 ps (202.4 to 252.8)
-     - 187.0 ps (164.4 to 208.6)
+     - 308.8 ps (275.1 to 340.9)
+     - 234.6 ps (206.3 to 266.5)
+     - 193.1 ps (168.0 to 227.4)
    * - ``clk`` global skew
-     - 64.4 ps
-     - 50.4 ps
-     - 44.2 ps
+     - 65.7 ps
+     - 60.1 ps
+     - 59.4 ps
    * - ``clk`` port-register skew from the mean (limit 47.15 ps)
-     - 22.6 ps
-     - 19.9 ps
-     - 18.7 ps
+     - 28.6 ps
+     - 30.9 ps
+     - 32.7 ps
    * - ``hclk`` insertion, mean
-     - 121.3 ps
-     - 92.1 ps
-     - 75.9 ps
+     - 118.9 ps
+     - 90.3 ps
+     - 74.3 ps
    * - ``hclk`` port-register skew from the mean
-     - 2.5 ps
-     - 2.5 ps
-     - 2.6 ps
+     - 3.4 ps
+     - 3.6 ps
+     - 3.8 ps
 
 The block keeps hold margin for the chip's flat timing, where hold inside a
-block reads a few picoseconds worse than the block alone. In run 028 the
-worst hold slack was +30.7, +18.2 and +10.7 ps at SS, TT and FF in both
-modes, and the worst output hold slack +94.0, +62.7 and +42.8 ps.
+block reads a few picoseconds worse than the block alone. In run 031 the
+worst hold slack was +24.4, +17.9 and +13.6 ps at SS, TT and FF in both
+modes, and the worst output hold slack +80.5, +53.6 and +37.6 ps.
 
 Inside, the two clocks meet only in one handshake loop, whose two toggles
 pass through two-flop synchronizers and which qualifies the configuration and
@@ -302,11 +303,11 @@ Power
   wide, with a VDD and a VSS stripe every 10.8 um across the core. The
   chip's grid connects to them from above. M8 and M9 carry no signals.
 * The static IR drop inside the block is held to 3% per rail, measured from
-  the M9 pins with each bank at 2.5 mW. In run 028 it was 1.99% on VDD and
-  1.62% on VSS (estimates, from the banks' typical-only model), so the
-  chip's grid above the M9 pins may drop at most 1.01% on VDD and 1.38% on
+  the M9 pins with each bank at 2.5 mW. In run 031 it was 2.55% on VDD and
+  1.71% on VSS (estimates, from the banks' typical-only model), so the
+  chip's grid above the M9 pins may drop at most 0.45% on VDD and 1.29% on
   VSS, since the drops add.
-* Power on the bench's sustained workload is 69.0 mW at TT (run 028). It is
+* Power on the bench's sustained workload is 69.2 mW at TT (run 031). It is
   an estimate, because the banks' power comes from their typical-only
   model.
 * Signals use M1 to M7 only.
@@ -347,13 +348,15 @@ list, and the scan shift simulation checks both against that netlist.
 Status
 ------
 
-This is release 1.1, built in run 028 at commit c4b74a8 on a clean clone
-by one ``make signoff``, which built release 1.0 and signed it off, then
-built the counters_reset ECO on that database and signed it off. Both gave
-SIGNOFF PASS, the project's own checks passed on both layouts, the view
-check among them, and ``signoff run --release`` passed on the ECO with
-nothing open. Release 1.0 was built from commit f8bdfd1 in run 020. Each
-release note lists what was not run and the known weaknesses.
+This repository builds release 1.2, which is not signed off yet: run 031,
+one ``make signoff`` at commit c7f92f0 on a clean clone, failed on the
+clock-pin slew at TT (60.049 ps against 60 ps at two pins) and on the view
+check, whose Liberty views now carry ``rst_n`` arcs through the reset
+synchronizer's clear. Both are listed in ``signoff/pending``. The released
+hand-off is release 1.1, built in run 028 at commit c4b74a8, with the
+integration notes of that commit. Release 1.0 was built from commit f8bdfd1
+in run 020. Each release note lists what was not run and the known
+weaknesses.
 
 Release 1.2
 -----------

@@ -8,8 +8,8 @@ from run 006 on), area is the standard-cell area in um2 without the banks. A
 dash means the stage did not produce the figure. Runs from 006 on that
 reached GDS give sign-off's own figures. ``signoff.csv`` holds those of the
 last recorded sign-off of each configuration, written by ``signoff run
---record`` (run 028 for both),
-``layout.png`` is release 1.0's final layout and
+--record`` (run 031 for ``jalousie_tfu``, run 028 for the counters_reset
+ECO), ``layout.png`` is run 031's final layout and
 ``layout_counters_reset.png`` release 1.1's, drawn by ``make
 layout-picture``.
 
@@ -326,3 +326,13 @@ layout-picture``.
      - 0
      - 4,861
      - :doc:`030-new-run-registered-reset`
+   * - 031
+     - c7f92f0
+     - release 1.2 candidate on a clean clone, with the tree estimated on M3 and the hold touch-up: SIGNOFF FAIL on the clock-pin slew at TT (60.049 ps at two pins) and on the planted view fault, which the view check's own failure hides (rst_n arcs through the synchronizer's clear in the Liberty views); clk global skew 65.7 ps at SS, hold +13.6 ps at FF; pending
+     - +14.4
+     - 0.0
+     - +13.6
+     - 0
+     - 0
+     - 4,895
+     - :doc:`031-release-1.2`

@@ -1,0 +1,191 @@
+Jalousie-TFU release 1.2
+========================
+
+Release 1.2 closes two faults of release 1.1, one in the RTL and one in the
+constraints, and is built by a new run from RTL. It was built in run 031 at
+commit c7f92f0, on a clean clone beside the project, by one ``make
+signoff``. It is not signed off. Sign-off gave SIGNOFF FAIL with 27 checks
+passing and two failing, the clock-pin slew at TT (60.049 ps against 60 ps
+at two pins) and the faults check, which could not judge the planted late
+clock-to-output because the project's view check fails on the clean layout.
+Both stand in ``signoff/pending`` with their figures, and the released
+hand-off is still release 1.1 until this one signs off.
+
+What changed and why
+--------------------
+
+In release 1.1 the counter snapshot loaded on ``!reset`` AND a due round,
+and the counters were cleared by the same reset. ``reset`` rises
+asynchronously with ``rst_n`` and reaches each register at its own time, so
+at the ``clk`` edge after the fall some snapshot bits could load the count
+while others kept the old snapshot, and a counter could be torn and loaded
+one edge later. With the release synchronizer capturing the fall one
+``hclk`` edge late, the fabric could copy that word, and a read before e4
+returned a value that the interface specification does not allow (design
+review, row E5). In release 1.2 ``u_reset_sync`` registers the reset once
+more, and the counters, the snapshot, ``cfg_ack`` and the configuration
+copy see only that register, while SAMPLES counts on ``out_valid`` and
+``ready_q``. Every bit of them then changes on one decision taken from
+registers. Two reviews of the change found that ``cfg_ack`` on the plain
+reset let the snapshot load without an answer just before a fabric copy
+(row E7, fixed before the run) and five smaller faults of the plan (rows E8
+to E13), all closed in the documents. The specification's section Counters
+across a compute reset now derives the rule at the assertion edge, which
+the ECO plan of release 1.1 did not.
+
+In release 1.1 the ``shift`` constraints held the ``scan_en`` port at 1.
+That port is also every clock gate's ``SE``, and OpenSTA disables a gate's
+``CLK`` to ``GCLK`` arc when ``SE`` is a constant 1, so no register behind
+a gate was timed in ``shift``: 804 of the 3,667 chain links (run 030). The
+constant is now set on the scan flops' ``SE`` pins, and ``shift`` times
+every chain link and chain end at SS, TT and FF (design review, rows R11
+and E6). The hand-off's shift SDC is the same file.
+
+Three flow changes came with the new run.
+
+* The SDC enables OpenSTA's preset and clear arcs, so that the one-period
+  bound on every path from ``rst_n`` also reaches what the reset
+  synchronizer's asynchronous clear drives (row E11). Without it the path
+  to the registered reset was not timed.
+* The clock tree is estimated on M3 wires instead of M5. The routed tree's
+  nets came to about 36 ohm/um through their via stacks, and estimated on
+  M5 the skew at SS rose from 58.6 ps at the tree to 86.3 ps routed
+  (run 030).
+* A hold touch-up follows the ECO stage. The stage routes the whole block
+  again after its repair, which moved clock leaf wires and left a scan link
+  at -9.5 ps at FF in run 030. The touch-up times the routed block, buffers
+  only the paths under 14 ps with every other cell locked, and routes only
+  the new nets, with every other wire fixed but those beside a new cell.
+
+For the chip, as the integration notes' section on release 1.2 says, the
+ports, pins, pin order, outline and supply mesh are as before. The
+placement, the clock trees, the routing, the chain order and every view are
+new. ``ahb_hresetn`` must stay high for 4 ``clk`` + 4 ``hclk`` between two
+fabric resets, and the minimum reset lengths are unchanged.
+
+Contents
+--------
+
+``make views`` writes the hand-off to ``build/flow/handoff/``: GDS,
+abstract LEF, SS and FF Liberty, the scan-inserted netlist with its chain
+description, SPEF, the SDC for ``func`` and ``shift``, the specification and
+the reference model, and ``MANIFEST.txt`` with each file's size, SHA-256 and
+the commit. Nothing in it is committed. ``make signoff`` built the views
+in run 031, and ``make views`` was not run.
+
+Sign-off
+--------
+
+``make signoff`` in run 031 ended with::
+
+   FAIL  clocks       14 of 16 items passed, 321 s
+         fail slew/func/TT: 60.049 ps (at most 60), u_rotate.g_lane[0].near_select$_DFF_P_/CLK; 2 of 3669 pins over
+   ERROR faults       10 of 11 items passed, 484 s
+         error late_result_view: the command fails without the fault: [ERROR FLW-0782] 2 view checks failed
+   SIGNOFF FAIL jalousie_tfu (not signed off): 27 passed; failed: clocks, faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+The view check fails because the SDC now times ``rst_n`` through the reset
+synchronizer's clear: the Liberty views carry a setup arc on ``rst_n`` from
+``hclk``, and ``fill_ready``'s output setup at SS reads 51.21 ps through the
+slow view against 31.80 ps in the block. ``signoff run --release`` was not
+run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 028)
+     - Release 1.2 (run 031)
+   * - Setup slack at SS, ``func``
+     - +13.6 ps (estimate)
+     - +14.4 ps, a bank read path (estimate)
+   * - Hold slack at SS, TT and FF, both modes
+     - +30.7, +18.2 and +10.7 ps
+     - +24.4, +17.9 and +13.6 ps
+   * - Output hold slack at SS, TT and FF
+     - +94.0, +62.7 and +42.8 ps
+     - +80.5, +53.6 and +37.6 ps
+   * - ``clk`` global skew at SS, TT and FF (specification 70 ps)
+     - 64.4, 50.4 and 44.2 ps
+     - 65.7, 60.1 and 59.4 ps
+   * - ``clk`` mean insertion at SS, TT and FF
+     - 298.8, 227.0 and 187.0 ps
+     - 308.8, 234.6 and 193.1 ps
+   * - Port-register skew at SS, TT and FF (sign-off 47.15 ps)
+     - 22.6, 19.9 and 18.7 ps
+     - 28.6, 30.9 and 32.7 ps
+   * - Clock-pin slew at TT (sign-off 60 ps)
+     - 28.2 ps
+     - 60.049 ps
+   * - Static IR drop, VDD and VSS (3% per rail)
+     - 1.99% and 1.62% (estimate)
+     - 2.55% and 1.71% (estimate)
+   * - Power on the bench workload at TT
+     - 69.0 mW (estimate)
+     - 69.2 mW (estimate)
+   * - Cells placed
+     - 35,162
+     - 35,837
+   * - Scan inputs timed in ``shift``
+     - 804 of 3,667 (run 030's layout)
+     - 3,667 of 3,667
+
+What was run
+------------
+
+* One ``make signoff`` on a clean clone of commit c7f92f0 beside the
+  project, with an empty build folder, so that sign-off compared the
+  locked limits, on 8 pinned cores (run 031). It built the block from RTL to
+  GDS with the hand-off views, ran every sign-off check at SS, TT and FF in
+  both modes with the eleven planted faults, and ran the project's own
+  checks: the scan shift simulation, the four-state reset simulation, the
+  reset-edge bench, the gate-rule check, the floorplan and scan checks,
+  the clock-tree check at SS, TT and FF, and the view check.
+* Run 030, the same at commit 79ef120, before the preset and clear arcs,
+  the M3 clock estimate and the hold touch-up.
+* The reset-edge bench on release 1.1's RTL, on the RTL of d2e1f61 and on
+  the planted faults, and the count of timed endpoints by mode on run 030's
+  layout.
+* CI's command (``.ci/run``, with an empty home) on a clean clone of
+  commit c7f92f0.
+
+What was not run
+----------------
+
+* The block was not timed flat inside a chip.
+* The banks have only a typical timing and power model. Bank paths, power
+  and IR drop are estimates.
+* The DRC deck ran on the windows that sign-off samples. The kit has no LVS
+  deck, so LVS traced metal and vias to the cells' pins without extracting
+  devices. The kit has no antenna rules.
+* The view check compares output hold only at FF and output setup only at
+  SS, since each output has one arc per edge.
+* One extraction serves every corner, because the platform's rules hold
+  only the typical interconnect.
+* The hold touch-up times SS and FF only; TT is timed by sign-off.
+
+Known weaknesses
+----------------
+
+* Open: the clock-pin slew at TT (60.049 ps at two pins) and the view
+  check with ``rst_n``'s arcs through the synchronizer's clear. Both are in
+  ``signoff/pending``.
+* The registered reset samples the asynchronous assertion in one flop that
+  fans out to the counters, the snapshot and the handshake, with no second
+  synchronizer stage. Its output has the rest of the cycle to settle.
+* The reset-edge bench models the skew in zero delay: it tears the
+  snapshot, the counters and ``cfg_ack`` only, runs without traffic, and
+  models one late capture of the release synchronizer.
+* The minimum high time of ``ahb_hresetn`` between two fabric resets
+  (row E9) is not exercised by any bench.
+* The ECO stage still routes the whole block again after a change. The hold
+  touch-up repairs once, at SS and FF.
+* Release 1.1's weaknesses stand otherwise: the banks have no memory test
+  and are in no scan chain, lane 3's level-gate enable survives sign-off's
+  mutant check (``make gate-rule`` catches it), the SS setup slack rests on
+  the banks' typical-only model where its path reads a bank, and in
+  ``test_mode`` the ready outputs follow ``rst_n`` through the reset bypass
+  without a register.

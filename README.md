@@ -12,71 +12,76 @@ at 2 ns.
 
 ![Final layout by unit](runs/layout.png)
 
-The picture is the final layout of run 020, drawn by `make
+The picture is the final layout of run 031, drawn by `make
 layout-picture`: the standard cells coloured by unit, the clock tree and
 repair buffers in light grey, and the eight banks outlined at the east edge,
 with the through-bus strips above and below them. Fill, taps, supply and
 routing are not drawn.
 
-**Release 1.1 is built from commit c4b74a8.** It is release 1.0 with one
-change, made as an ECO on 1.0's routed database: SAMPLES and STALLS are
-defined in every `hclk` cycle across a compute reset, where 1.0 leaves them
-undefined. Run 028, on a clean clone of c4b74a8 beside the project, ran one
-`make signoff`, which built release 1.0 and gave SIGNOFF PASS for it with
-every project check passing, then built the ECO on that database and gave
-SIGNOFF PASS for `signoff/jalousie_tfu_counters_reset.toml` (30 checks,
-frozen and equivalence among them, both planted faults caught) with every
-project check on the ECO layout passing. `signoff run
-signoff/jalousie_tfu_counters_reset.toml --release` passed on the same
-build with nothing open. The run's records and the documents with its
-figures landed after it, and `make eco-views` wrote the hand-off from the
-same build at that later commit, which its manifest names. The release
-note, Jalousie-TFU release 1.1, lists what changed, the ECO's figures, what
-was run and what was not, and the known weaknesses. `signoff/pending` is
-empty.
+**Release 1.2 is not signed off.** Run 031, one `make signoff` at commit
+c7f92f0 on a clean clone beside the project, gave SIGNOFF FAIL with 27
+checks passing and two failing, both listed in `signoff/pending`:
 
-The plan, its review and the derivation of the bounds are in Counters
-across a compute reset (ECO plan), and the rule is in the interface
-specification. The RTL, SDC and bench changes are patches in `eco/`, which
-make applies to a copy under `build/counters_reset/`, so that `rtl/`,
-`tb/`, `constraints/` and `flow/`'s release 1.0 stages still rebuild 1.0
-as before. The ECO added 470 cells (three flops and 467 gates) and removed
-326, and no cell of 1.0 moved or changed size. It routed 1,025 nets again:
-the 678 that the patch touches, the nets of the removed gates, and 21 kept
-nets whose wires lay within two tracks of a new cell, which the detailed
-router moved (runs 027 and 028). Every other kept wire is fixed for the
-router. The stage times every touched path and would repair hold and setup
-on those paths only; in the release build none was short (run 028), and
-the repair was exercised on probes (runs 024 and 029).
+- the clock-pin slew at TT is 60.049 ps against 60 ps at two registers of
+  the rotate network's lane 0, 25 um from their leaf buffer;
+- the faults check could not judge the planted late clock-to-output,
+  because the project's view check fails on the clean layout. Since the SDC
+  times `rst_n` through the reset synchronizer's clear, the Liberty views
+  carry an `rst_n` arc from `hclk`, and `fill_ready`'s output setup at SS
+  reads 51.2 ps through the slow view against 31.8 ps in the block.
 
-![Release 1.1 layout by unit](runs/layout_counters_reset.png)
+Hold, setup, equivalence, crossings, routing, DRC, LVS, IR drop, the bench
+on RTL and netlists, coverage and mutants passed, and the clock-tree check
+passed at SS, TT and FF. `signoff run --release` and `make views` were not
+run. The released hand-off is still release 1.1.
 
-The picture is release 1.1's final layout (run 028), drawn by `make
-layout-picture` with `TFU_FINAL` set to the ECO's results. The ECO's new
-cells are the dark group at the west edge.
+Release 1.2 closes two faults of release 1.1:
 
-**Release 1.0 is built from commit f8bdfd1.** Run 020, `make signoff` and
-`make views` on a clean clone of that commit, gave SIGNOFF PASS with all 29
-applicable checks passing and all six planted faults caught, and every
-project check passed, the hand-off view check among them.
-`signoff run signoff/jalousie_tfu.toml --release` passed on the same
-build with nothing open. The release note, Jalousie-TFU release 1.0, lists
-what 1.0 contains, what was run and what was not, and its known weaknesses.
-`make signoff` and `make views` at any later commit still rebuild release
-1.0 first, in `build/flow/results/asap7/jalousie_tfu/eco/` and
-`build/flow/handoff/`.
+- At the `clk` edge at which `rst_n` asserts, the reset reached the 64
+  snapshot enables and the counters' clears at different times, so the
+  snapshot could hold a mixture of two counts that the fabric then copied.
+  The counters, the snapshot, `cfg_ack` and the configuration copy now take
+  the compute reset through one register (`registered_reset` in
+  `u_reset_sync`), and SAMPLES counts on registered terms only. The
+  specification's section Counters across a compute reset derives the
+  behaviour, and `make reset-edge` tears those registers bit by bit between
+  a copy that took the reset before the edge and one that took it after.
+- The `shift` constraints held the `scan_en` port at 1, which in OpenSTA
+  disables every clock gate's `CLK` to `GCLK` arc, so the registers behind
+  gates went untimed in `shift`. The constant is now on the scan flops' `SE`
+  pins: `shift` times all 3,667 chain links, against 804 before (run 030).
+
+It is a new run from RTL, not an ECO, with the counters_reset change of
+release 1.1 in the RTL. Two flow changes came with it: the clock tree is
+estimated on M3 wires, which is what the routed tree measures (run 030), and
+a hold touch-up after the ECO stage buffers only the paths that the ECO
+stage's whole-block routing left under 14 ps and routes only their nets.
+The SDC also times the paths from `rst_n` through the reset synchronizer's
+asynchronous clear. The release note, Jalousie-TFU release 1.2, lists what
+changed, what was run and what was not, and the known weaknesses.
+
+**Release 1.1 is built from commit c4b74a8** (run 028): release 1.0 with the
+counters_reset change made as an ECO on 1.0's routed database. Its make
+file, patches, scripts and sign-off configuration (`eco/`,
+`flow/counters_reset*.tcl`, `scripts/eco_cones.py`, `scripts/eco_frozen.py`,
+`signoff/jalousie_tfu_counters_reset*.toml`) stay in the tree outside the
+build and CI, and they run at commit 831988f. The new hold touch-up reuses
+its wire scripts, `scripts/eco_wire_type.py` and
+`scripts/eco_route_risk.py`. **Release 1.0 is built from commit f8bdfd1**
+(run 020). Each release note lists what it contains and its weaknesses.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1bfc3d7. At 54% starting utilization, with the
+The RTL was frozen at commit 1bfc3d7. At 54% starting utilization, with the
 die 3:2 and the long side horizontal, that netlist gives a die of
 142.560 x 95.040 um (13,549 um2) around a core of 138.240 x 90.720 um, 2.16 um
 inside each edge (53.9% on whole rows and sites). The outline stands in
-`flow/config.mk`. Any later RTL change needs a reason from a report, a
-review or a failing test.
+`flow/config.mk` and is kept. The RTL has changed since for two reasons
+from the design review, rows S6 (the counters across a compute reset,
+release 1.1) and E5 and E7 (the registered reset, release 1.2).
 
 The planned size is corrected to the measured one at `LANES` = 4, the top
-of its range: about 29,400 synthesized and 35,700 placed cells, against the
+of its range: about 29,200 synthesized and 35,300 placed cells, against the
 first estimate of about 48,000. The lerps were rebuilt on recoded weights,
 carry-save trees and the idle cycle of each beat, and synthesis maps the
 adders for delay, which took 40% of the first synthesis's cells out. The
@@ -84,44 +89,40 @@ design is neither padded to the estimate nor cut in function.
 
 ## Targets and results
 
-Figures are from run 028, release 1.1: the sign-off of the counters_reset
-ECO and its own checks, from one `make signoff` on a clean clone. Release 1.0's (run 020) are in
-its release note. `func` timing is with 5% OCV, 28 ps of setup and 8 ps of
-hold uncertainty on `clk`. Paths through the banks, the power and the IR
-drop rest on the banks' typical-only model and are estimates.
+Figures are from run 031, `make signoff` at commit c7f92f0 on a clean clone.
+Release 1.1's (run 028) and 1.0's (run 020) are in their release notes.
+`func` timing is with 5% OCV, 28 ps of setup and 8 ps of hold uncertainty on
+`clk`. Paths through the banks, the power and the IR drop rest on the banks'
+typical-only model and are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, single-level | 2.0 clocks per sample at most | 2.0 | 028, bench workload | met |
-| Throughput, blended | 4.0 clocks per sample at most | 4.0 | 028, bench workload | met |
-| Latency, single-level | 16 cycles at most | 13 | 028, bench workload | met |
-| Latency, blended | 20 cycles at most | 15 | 028, bench workload | met |
-| Through-bus latency | exactly 2 cycles | 2 | 028, bench workload | met |
-| Counters across a compute reset | interface specification (release 1.1) | every read checked across 809 compute resets in the counters_reset run | 028, bench | met |
-| Compute clock, setup at SS | 943 ps, slack not negative | +13.6 ps (`func`, a bank read path, estimate) | 028 | met |
-| Hold | not negative at SS, TT and FF; the block keeps +6 ps for the chip | +30.7, +18.2 and +10.7 ps, both modes | 028 | met |
-| Fabric clock | 2 ns, asynchronous to `clk` | timed in both modes, crossings bounded, the new synchronizer among them | 028 | met |
-| Scan shift | 10 ns in its own mode | `shift` timed at all corners; shift simulation through all 17 chains passes | 028 | met |
-| Port budgets | request and result 40%, fill 50%, through-bus 55%, AHB 45% | all ports within budget, counted from the mean clock arrival | 028 | met |
-| Port-register skew (sign-off) | within 47.15 ps of the mean | 22.6, 19.9 and 18.7 ps at SS, TT and FF | 028 | met |
-| Clock-pin slew at TT (sign-off) | 60 ps at most | 28.2 ps | 028 | met |
-| Global skew (specification) | 70 ps at most | 64.4, 50.4 and 44.2 ps at SS, TT and FF | 028, clock-tree check | met |
-| Mean insertion delay (specification) | 282-338, 200-256 and 154-210 ps | 298.8, 227.0 and 187.0 ps | 028, clock-tree check | met |
-| Starting utilization | 54% | 53.95% (within 0.5 points) | 028, final-layout check | met |
-| Outline | die 3:2, long side horizontal; 13,450 to 13,600 um2 | die 142.560 x 95.040 um (1.500), 13,549 um2 | 028 | met, frozen |
-| Pin sides | bus in north and out south, request, result and AHB west, fill east | as specified | 028, final-layout check | met |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal net above M7, no supply above M9 | 028 | met |
-| Static IR drop | 3% per rail, banks at 2.5 mW | 1.99% VDD, 1.62% VSS (estimate) | 028 | met |
-| SLVT share | 35% of cells at most | 13.7% (4,825 of 35,162) | 028, final-layout check | met |
-| DRC, LVS | no error beyond a stock block's | no marker outside the stock rule classes; LVS clean | 028 | met |
-| Cells | planned 72,000, synthesized cells at most 1.5 times that | 29,402 synthesized, 27,459 logic cells without buffers and ties, 35,162 placed | 028 | met |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 028 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is caught by `make gate-rule` | 028 | met |
-| Hand-off views | port slacks through each Liberty view within 1 ps of the block's | within 0.14 ps at SS and FF | 028, view check | met |
-| ECO: release 1.0 unchanged | ports, pins, pin order, outline, placement and clock tree as in 1.0 | unchanged, the 326 removed gates and 3 new flops excepted | 028, frozen | met |
-| ECO: cells | no 1.0 cell moved; added and removed at most what the patch needs | none moved or resized, 470 added, 326 removed | 028 | met |
-| ECO: nets routed again | at most what the patch needs | 1,025 against a goal of 1,025: the patch's 678 nets, the 326 removed gates' nets, and 21 kept nets beside the new cells that the router moved; every other kept wire unchanged | 028 | met |
-| ECO: equivalence | the ECO layout against the patched RTL | proved | 028 | met |
+| Throughput, single-level | 2.0 clocks per sample at most | 2.0 | 031, bench workload | met |
+| Throughput, blended | 4.0 clocks per sample at most | 4.0 | 031, bench workload | met |
+| Latency, single-level | 16 cycles at most | 13 | 031, bench workload | met |
+| Latency, blended | 20 cycles at most | 15 | 031, bench workload | met |
+| Through-bus latency | exactly 2 cycles | 2 | 031, bench workload | met |
+| Counters across a compute reset | interface specification | every read checked across 809 compute resets in the counters_reset run, and at the assertion edge in the reset-edge bench (32 trials, 1,540 fabric copies) | 031, bench and reset-edge | met |
+| Compute clock, setup at SS | 943 ps, slack not negative | +14.4 ps (`func`, a bank read path, estimate) | 031 | met |
+| Hold | not negative at SS, TT and FF; the block keeps +6 ps for the chip | +24.4, +17.9 and +13.6 ps, both modes; output hold +80.5, +53.6 and +37.6 ps | 031 | met |
+| Fabric clock | 2 ns, asynchronous to `clk` | timed in both modes, crossings bounded, the release synchronizer among them | 031 | met |
+| Scan shift | 10 ns in its own mode | `shift` timed at SS, TT and FF with every chain link and chain end (3,667 of 3,667 scan inputs, against 804 with release 1.1's SDC, run 030); shift simulation through all 17 chains passes | 031 | met |
+| Port budgets | request and result 40%, fill 50%, through-bus 55%, AHB 45% | all ports within budget, counted from the mean clock arrival | 031 | met |
+| Port-register skew (sign-off) | within 47.15 ps of the mean | 28.6, 30.9 and 32.7 ps at SS, TT and FF | 031 | met |
+| Clock-pin slew at TT (sign-off) | 60 ps at most | 60.049 ps at two pins (u_rotate.g_lane[0] near and far select) | 031 | not met (pending) |
+| Global skew (specification) | 70 ps at most | 65.7, 60.1 and 59.4 ps at SS, TT and FF | 031, clock-tree check | met |
+| Mean insertion delay (specification) | 282-338, 200-256 and 154-210 ps | 308.8, 234.6 and 193.1 ps | 031, clock-tree check | met |
+| Starting utilization | 54% | 53.95% (within 0.5 points) | 031, final-layout check | met |
+| Outline | die 3:2, long side horizontal; 13,450 to 13,600 um2 | die 142.560 x 95.040 um (1.500), 13,549 um2 | 031 | met, frozen |
+| Pin sides | bus in north and out south, request, result and AHB west, fill east | as specified | 031, final-layout check | met |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal net above M7, no supply above M9 | 031 | met |
+| Static IR drop | 3% per rail, banks at 2.5 mW | 2.55% VDD, 1.71% VSS (estimate) | 031 | met |
+| SLVT share | 35% of cells at most | 11.6% (4,157 of 35,837) | 031, final-layout check | met |
+| DRC, LVS | no error beyond a stock block's | no marker outside the stock rule classes; LVS clean | 031 | met |
+| Cells | planned 72,000, synthesized cells at most 1.5 times that | 29,213 synthesized, 27,273 logic cells without buffers and ties, 35,837 placed | 031 | met |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 031 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is caught by `make gate-rule` | 031 | met |
+| Hand-off views | port slacks through each Liberty view within 1 ps of the block's | at SS every port group within 0.11 ps but `fill_ready`'s output setup, 51.2 ps through the view against 31.8 ps; an `rst_n` arc from `hclk` in both views | 031, view check | not met (pending) |
 
 ## Running it
 
@@ -138,12 +139,11 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's self-test and the generated files' check, the bench with
 mutants and coverage through
 `signoff run --only lock,design,bench,mutants,coverage`, the bench at
-`LANES` = 2 and 3, the four-state reset simulation, the gate-rule check,
-the flow through detailed
-placement with its placed-design and floorplan checks,
-`signoff run --early` on the placed database, and `make eco-bench`, the
-ECO configuration's lock, design and bench on the patched copy. On clean clones on the
-15-core build machine it took 8 to 19 minutes, with flow runs beside it.
+`LANES` = 2 and 3, the four-state reset simulation, the reset-edge bench,
+the gate-rule check, the flow through detailed placement with its
+placed-design and floorplan checks, and `signoff run --early` on the placed
+database. On a clean clone on the 15-core build machine it took 10 minutes,
+with a flow run beside it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the
 hand-off views, runs `signoff run signoff/jalousie_tfu.toml --record` over
@@ -155,6 +155,12 @@ project's own checks:
   flow's chain list and once with the description
 - `make xcheck`: a four-state simulation (Icarus) in which no control output
   is unknown after reset
+- `make reset-edge`: two copies of the RTL, one taking `rst_n` just before
+  a `clk` edge and one just after, with the snapshot, the counters and
+  `cfg_ack` torn between them bit by bit and the release synchronizer one
+  `hclk` edge late; every SAMPLES and STALLS read is held to the interface
+  rule, and every fabric copy to a snapshot that has not changed for one
+  `clk` period
 - `make flow-check-final`: utilization, keep-outs, pin sides, bank
   placement and orientation, chains and routing layers, and the SLVT share,
   on the final layout
@@ -168,50 +174,30 @@ project's own checks:
   slacks in a wrapper against the block's own on the final SPEF, within
   1 ps
 
-Then it builds the counters_reset ECO of release 1.1 on that database
-(`make eco-handoff`: the patched copy, its synthesis, the changed
-registers' cones, the ECO stage, routing, timing, GDS and the views in
-`build/flow/handoff_counters_reset/`) and signs it off with `signoff run
-signoff/jalousie_tfu_counters_reset.toml --record`, followed by the ECO's
-own checks (`make eco-own`): the `[frozen]` table against the stage's list
-of removed cells, the scan shift through every chain of the ECO netlist
-with its traced description, the four-state reset simulation on the
-patched RTL, the floorplan, clock-tree and view checks. `make
-eco-signoff` runs this second half alone on an existing release 1.0
-database. The ECO stage writes every kept wire as FIXED for the detailed
-router except those within two tracks of a new cell
-(`scripts/eco_wire_type.py`, run 027), and routes afresh those of the
-movable ones that `scripts/eco_route_risk.py` lists as ones the router
-could not take up again (run 022). It then times the touched paths,
-every endpoint that a touched net reaches, and repairs hold to 14 ps and
-setup to 0 on those paths only, by buffers on their nets, stopping if a
-cell of release 1.0 would move or change; only after a repair does it route
-again and time again (runs 024 and 029). The fill goes back last.
+It fails if any part fails. In run 031 the build and sign-off took 105 minutes on 8 cores from an empty build folder, and the project's checks about 15 more. The sign-off configuration plants
+eleven faults of the project's own, and each run of `make signoff` shows whether
+they are caught: two chain links swapped in the final netlist, the fill
+flag's reset removed, the level gate held open, a clock leaf buffer resized
+down, the die stretched by four rows, the result port's clock-to-output in
+the SS view made 5 ps later, the fabric's clear of its counter copies and
+its skipped round removed (the bench must fail), and the registered reset
+made a plain copy, the counters and `cfg_ack` cleared by the plain reset
+(the reset-edge bench must fail).
 
-It fails if any part fails. It took 126 minutes on 8 cores in run 020,
-before the ECO was added, and 203 minutes in run 028 from an empty build
-folder: 144 for release 1.0 and 59 for the ECO. The
-sign-off configuration plants six faults of the project's own, one for each
-of these checks, and each run of `make signoff` shows whether they are
-caught: two chain links swapped in the final
-netlist, the fill flag's reset removed, the level gate held open, a clock
-leaf buffer resized down, the die stretched by four rows and the result
-port's clock-to-output in the SS view made 5 ps later. The flow
-stages run as `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`,
-`flow-route` and `flow-final`, then `make flow-eco`, which repairs any setup
-or hold miss on the extracted routed layout and routes the block again
-after a change, and `make flow-handoff`. `make vectors` regenerates the
-weight table and the vectors from the model. Builds go to `build/`, which is
-kept out of the repository.
+The flow stages run as `make flow-synth`, `flow-floorplan`, `flow-place`,
+`flow-cts`, `flow-route` and `flow-final`, then `make flow-eco`, which
+repairs any setup or hold miss on the extracted routed layout, routes the
+block again after a change, and then runs the hold touch-up
+(`flow/hold_timing.tcl`, `flow/hold_repair.tcl`, `flow/hold_route.tcl`,
+`flow/hold_fill.tcl`), and `make flow-handoff`. `make vectors` regenerates
+the weight table and the vectors from the model. Builds go to `build/`,
+which is kept out of the repository. `scripts/report_timed_endpoints.tcl`
+counts the register inputs that a mode and corner time, for run records.
 
 A release is built on a clean clone placed beside the project, so that
 sign-off compares the locked limits: `make signoff`, then `make views` for
 the hand-off folder `build/flow/handoff/` with its manifest, then
-`signoff run signoff/jalousie_tfu.toml --release` on the same build. Run
-020 built release 1.0 so. Release 1.1 takes `make eco-views` for
-`build/flow/handoff_counters_reset/` and `signoff run
-signoff/jalousie_tfu_counters_reset.toml --release` instead; run 028 built
-it so, with one `make signoff` at commit c4b74a8.
+`signoff run signoff/jalousie_tfu.toml --release` on the same build.
 
 Notes on the checks:
 
@@ -228,9 +214,9 @@ Notes on the checks:
   checksums and the commit. In `make check-views`, output hold is compared
   only at FF and output setup only at SS, because each output has one arc
   per clock edge, late in the SS view and early in the FF view.
-- Antenna repair runs after global routing and found no violation in run
-  008. The platform has no diode cell, and sign-off reports that the kit has
-  no antenna rules, so its antenna check had nothing to judge.
+- Antenna repair runs after global routing. The platform has no diode cell,
+  and sign-off reports that the kit has no antenna rules, so its antenna
+  check had nothing to judge.
 - Fill is filler and decap cells only. The ASAP7 platform has no metal-fill
   rules, so the flow's density fill step copies the routed database.
 - Figures that rest on the banks' typical-only timing and power model are
@@ -239,66 +225,64 @@ Notes on the checks:
 ## Layout of the repository
 
 - `doc/` the specification (`plan.rst`), the interface, the review table,
-  the integration notes, the release notes of 1.0 and 1.1 and the plan of
-  the counters_reset ECO
-- `eco/` the counters_reset ECO of release 1.1: its RTL, SDC and bench
-  patches and its make targets
+  the integration notes and the release notes of 1.0, 1.1 and 1.2
 - `rtl/` the SystemVerilog, one module per file; `rtl/tfu_weight_table.sv`
   is generated by `model/weights.py`
 - `model/` the bit-exact reference model, its self-test and the vector
   generator; `tests/cases/` holds the generated vectors
 - `tb/` the self-checking testbench, the project's own model of
-  `fakeram7_256x32`, the four-state reset check and the scan shift bench
+  `fakeram7_256x32`, the four-state reset check, the reset-edge bench, the
+  gate-rule checker and the scan shift bench
 - `constraints/` the SDC for `func` and `shift`
-- `flow/` the OpenROAD-flow-scripts configuration, its Tcl hooks and the ECO
-  stage
-- `scripts/` the flow's own checks, the scan scripts, the layout picture
-  and the ECO's cone, frozen-table and access-point scripts
+- `flow/` the OpenROAD-flow-scripts configuration, its Tcl hooks, the ECO
+  stage and the hold touch-up
+- `scripts/` the flow's own checks, the scan scripts, the layout picture,
+  the wire scripts of the hold touch-up and the timed-endpoint count
 - `signoff/` the sign-off configuration, the locked limits and the open
   items
+- `tests/` the generated vectors and the planted faults
+- `eco/` release 1.1's counters_reset ECO with its description, outside the
+  build (see above)
 - `runs/` the run table, the records of the runs that decided something,
-  the recorded sign-off figures and the layout picture
+  the recorded sign-off figures and the layout pictures
 
 ## What is open
 
-- The banks have no built-in memory test and are in no scan chain. The
-  chip's memory test can reach them only through the fill and request
-  ports, as the integration notes say.
-- The ECO routes again 21 kept nets that the patch does not touch
-  logically: their wires lay within two tracks of a new cell on M1 or M2,
-  where the new cells' pins and access vias land, and the detailed router
-  moved them (runs 027 and 028). Every other kept wire is fixed for the
-  router and came out unchanged. With those wires fixed as well, sign-off
-  found 13 M2 shorts that the router had not reported (run 026). The goal
-  for nets routed again is 1,025, the run's count; `signoff/pending` is
-  empty.
+- The clock-pin slew at TT, 60.049 ps against 60 ps at the clock pins of
+  `u_rotate.g_lane[0].near_select` and `far_select` (run 031). The leaf
+  buffer of their branch sits 25 um away among the branch's other loads;
+  splitting the leaf net with a buffer beside them, as `flow/post_cts.tcl`
+  does for far gates, is the next change.
+- The view check (`make check-views`) and, through it, the planted fault
+  `late_result_view`: the SDC's preset and clear arcs give the Liberty views
+  an `rst_n` arc from `hclk` and a `fill_ready` output setup through `rst_n`
+  that differs from the block's by 19.4 ps at SS (run 031).
+- The banks have no built-in memory test and are in no scan chain.
 
 ## Known weaknesses
 
-- The setup slack at SS (+13.6 ps in run 028) is on a bank read path,
-  which rests on the banks' typical-only model and is an estimate.
-- The global skew at SS is 64.4 ps against the specification's 70 ps bar
-  (run 028, as in release 1.0). It swung by 15 ps between runs 017 and 019 on the routing of
-  one leaf net, so a change to the placement or the tree can use up the
-  rest.
-- Release 1.0's post-route repair stage routes the whole block again after
-  a change. That took up to 6 ps of hold from a scan link and up to 10 ps
-  from a bank input in runs 011 and 013, which the 14 ps margin and the
-  banks' extra 10 ps cover.
-- The counters_reset ECO's repair of the touched paths had nothing to mend
-  in the release build. It was exercised only on probes at a tighter hold
-  margin (runs 024 and 029), whose layouts were not signed off. In run 029
-  it left 7 of the 58 short paths under the probe's 20 ps margin after
-  detailed routing, by up to 4.8 ps, and the stage does not repair a
-  second time. The
-  routing relies on the detailed router never ripping up a FIXED wire; a
-  short between two fixed shapes is not reported by the router and is
-  caught only by sign-off's routing and LVS checks. The patched bench cannot see both
-  counters change on the same `hclk` edge, and never exercises the
-  one-round allowance after a fabric reset that follows a compute reset.
-  Some release 1.0 bench runs drive stimulus on the clock edge at which the
-  design samples it, the race that the new test had and that was fixed
-  there.
+- The setup slack at SS (+14.4 ps in run 031) rests on the banks' typical-only model
+  where its path reads a bank, and is an estimate.
+- The ECO stage routes the whole block again after a change, which moved
+  clock leaf wires and took up to 23.5 ps of hold from one scan link in run
+  030. The hold touch-up mends what is left under 14 ps, but it times only
+  the flow's two corners, SS and FF, and repairs once.
+- The hold touch-up relies on the detailed router never ripping up a FIXED
+  wire. A short between two fixed shapes is not reported by the router and
+  is caught only by sign-off's routing and LVS checks.
+- The registered reset samples the asynchronous assertion in one flop that
+  fans out to the counters, the snapshot and the handshake. Its output has
+  the rest of the cycle, more than 500 ps at SS, to settle before its loads
+  sample it; no synchronizer's second stage stands between.
+- The reset-edge bench is a zero-delay model of the skew: it tears only the
+  snapshot, the counters and `cfg_ack`, takes every other register whole
+  from one copy, runs without traffic (deposited counts stand in for
+  counts), models one late capture of the release synchronizer, and
+  rebuilds the fabric's copy condition itself. Its clocks are fixed, so a
+  seed changes only the values and the masks.
+- The specification's minimum high time for `ahb_hresetn` between two
+  fabric resets (review row E9) is not exercised: the bench's clocks are
+  never close enough for it to matter.
 - One mutant survives sign-off's mutant check: lane 3's level-stage
   clock-gate enable stuck at 1. The gate then clocks its registers in every
   cycle, and at `LANES` = 4 no output sees it. Sign-off's benches may not
@@ -306,24 +290,22 @@ Notes on the checks:
   fails on the same fault (planted as `level_gate_open`); sign-off still
   counts the mutant as a survivor.
 - The handshake's wait for the acknowledge is caught only through the lag
-  bounds of configuration writes and counter reads. A torn shadow cannot be
-  seen in a zero-delay simulation.
+  bounds of configuration writes and counter reads in the bench; the
+  reset-edge bench's settle check covers the snapshot's copy only.
 - The bench checks STALLS against the count loosely, since it cannot see a
   held result during a stall, and holds no counter read within 60 ns of a
-  reset to the lag bounds.
+  reset to the lag bounds. Some bench runs drive stimulus on the clock edge
+  at which the design samples it.
 - In `test_mode` the ready outputs follow `rst_n` through the reset bypass
   without a register.
-- In release 1.0, SAMPLES and STALLS are undefined from the assertion of
-  `rst_n` until a round after its release (review finding S6). Release
-  1.1 defines them.
 - At `LANES` = 3 the idle lanes of the second pass still switch.
 - `ready_q` is one register; its fanout is buffered by the flow, because
   synthesis merges copies.
 - The SDC finds the crossing registers by name pattern; a rename that
   matches nothing fails the placed-design check.
-- `scan_en` into the `hclk` flops has a maximum delay and no hold check in
-  the flow's constraints. Sign-off holds `scan_en` by case analysis in each
-  mode.
-- The fill register's flops in the east channel are the latest port
-  registers on the tree, 22.6 ps after the mean at SS against sign-off's
-  47 ps (runs 020, 023, 025 and 028, 44 ps in run 011 before the far-gate buffers).
+- `scan_en` is left free in the flow's constraints and timed there at
+  943 ps into the clock gates, which only the flow times; sign-off holds
+  it by case analysis in each mode.
+- The banks have no built-in memory test and are in no scan chain. The
+  chip's memory test can reach them only through the fill and request
+  ports, as the integration notes say.
