@@ -81,7 +81,7 @@ from the design review, rows S6 (the counters across a compute reset,
 release 1.1) and E5 and E7 (the registered reset, release 1.2).
 
 The planned size is corrected to the measured one at `LANES` = 4, the top
-of its range: about 29,200 synthesized and 35,300 placed cells, against the
+of its range: about 29,200 synthesized and 35,800 placed cells, against the
 first estimate of about 48,000. The lerps were rebuilt on recoded weights,
 carry-save trees and the idle cycle of each beat, and synthesis maps the
 adders for delay, which took 40% of the first synthesis's cells out. The
@@ -122,7 +122,7 @@ typical-only model and are estimates.
 | Cells | planned 72,000, synthesized cells at most 1.5 times that | 29,213 synthesized, 27,273 logic cells without buffers and ties, 35,837 placed | 031 | met |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 031 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is caught by `make gate-rule` | 031 | met |
-| Hand-off views | port slacks through each Liberty view within 1 ps of the block's | at SS every port group within 0.11 ps but `fill_ready`'s output setup, 51.2 ps through the view against 31.8 ps; an `rst_n` arc from `hclk` in both views | 031, view check | not met (pending) |
+| Hand-off views | port slacks through each Liberty view within 1 ps of the block's | at FF every port group within 0.07 ps; at SS all but `fill_ready`'s output setup, 51.2 ps through the view against 31.8 ps; an `rst_n` arc from `hclk` in both views | 031, view check | not met (pending) |
 
 ## Running it
 
@@ -174,7 +174,7 @@ project's own checks:
   slacks in a wrapper against the block's own on the final SPEF, within
   1 ps
 
-It fails if any part fails. In run 031 the build and sign-off took 105 minutes on 8 cores from an empty build folder, and the project's checks about 15 more. The sign-off configuration plants
+It fails if any part fails. In run 031 the build and sign-off took 105 minutes on 8 cores from an empty build folder, and the project's checks 9 more. The sign-off configuration plants
 eleven faults of the project's own, and each run of `make signoff` shows whether
 they are caught: two chain links swapped in the final netlist, the fill
 flag's reset removed, the level gate held open, a clock leaf buffer resized
