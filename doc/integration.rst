@@ -87,8 +87,8 @@ setup.
 Each input pin of the Liberty views carries the port net's capacitance as
 a range, so that the chip's driver sees the smaller load on early paths
 as the block's own timing does. Through the views every port group's worst
-setup and hold slack agrees with the block's own within 0.11 ps at SS but
-``fill_ready``'s output setup, 51.21 ps through the slow view against
+setup and hold slack agrees with the block's own within 0.07 ps at FF, and
+within 0.11 ps at SS but for ``fill_ready``'s output setup, 51.21 ps through the slow view against
 31.80 ps in the block, on a path from ``rst_n`` through the reset
 synchronizer's clear (run 031). The views also carry a setup arc on
 ``rst_n`` from ``hclk``. Both are open.
