@@ -43,6 +43,13 @@ if {![info exists ::env(TFU_ABSTRACT)]} {
 read_sdc $::env(TFU_SDC)
 source $base.slews.sdc
 
+# The SDC times the assertion of rst_n through the reset synchronizer's
+# asynchronous clear, under a bound from the port with no clock. In a view
+# those paths would become an rst_n setup check on hclk and untimed arcs to
+# the ready and valid outputs, so the clear arcs are turned off again here.
+# The view keeps the recovery check of rst_n on clk.
+set ::sta_preset_clear_arcs_enabled 0
+
 # The source latency is zero at the boundary. The tree's insertion delay is
 # inside the view.
 set_clock_latency -source 0 [all_clocks]

@@ -70,6 +70,9 @@ if {$side eq "block"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
   set ::clock_tree_built 1
   read_sdc $::env(TFU_SDC)
+  # The views leave out the paths of rst_n through the asynchronous clear,
+  # so the block's figures leave them out too.
+  set ::sta_preset_clear_arcs_enabled 0
 
   # WRAPPER CONSTRAINTS
   # The clocks, drivers, loads, derates and port delays are taken from the
