@@ -355,6 +355,111 @@ foreach net [$block getNets] {
 detailed_placement
 global_connect
 
+# REGISTERS ACROSS A BANK
+# A leaf wire can't cross a bank below M5, and the through-bus takes M5 and
+# M7 over the bank block, so a leaf net with registers on both sides of a
+# bank was routed round the end of the bank row. Two rotate select
+# registers in the other channel from their leaf buffer got 80 um of M2 and
+# M3 and 60.05 ps of clock-pin slew at TT (run 031). The registers of a leaf
+# net that lie on the other side of a bank from its buffer get a buffer of
+# the same type of their own there. Where none lies on the buffer's side,
+# the buffer moves to its largest group.
+proc bank_side {x y} {
+  set side 0
+  set in_rows 0
+  foreach box $::bank_boxes {
+    if {$y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    set in_rows 1
+    if {[$box xMax] <= $x} {
+      incr side
+    } elseif {[$box xMin] < $x} {
+      return ""
+    }
+  }
+  expr {$in_rows ? $side : ""}
+}
+set ::bank_boxes $bank_boxes
+
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+}
+
+set bank_crossings {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set driver_side [bank_side $x $y]
+  if {$driver_side eq ""} {
+    continue
+  }
+  set near_loads 0
+  set far_sides [dict create]
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      if {![$master isBlock] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] eq "NULL"} {
+        lappend dummies $inst
+      } else {
+        incr near_loads
+      }
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set side [bank_side $x $y]
+    if {$side eq "" || $side == $driver_side} {
+      incr near_loads
+    } else {
+      dict lappend far_sides $side $iterm
+    }
+  }
+  if {[dict size $far_sides] == 0} {
+    continue
+  }
+  if {$near_loads == 0} {
+    set kept_side ""
+    dict for {side loads} $far_sides {
+      if {$kept_side eq "" || [llength $loads] > [llength [dict get $far_sides $kept_side]]} {
+        set kept_side $side
+      }
+    }
+    set kept_loads [dict get $far_sides $kept_side]
+    dict unset far_sides $kept_side
+    lassign [centroid $kept_loads] x y
+    foreach inst [concat [list [$driver getInst]] $dummies] {
+      $inst setLocation $x $y
+    }
+    puts [format "%s moved to its %d registers across a bank" [[$driver getInst] getName] [llength $kept_loads]]
+  }
+  dict for {side loads} $far_sides {
+    lappend bank_crossings [list [$driver getInst] $loads]
+  }
+}
+foreach crossing $bank_crossings {
+  add_twin {*}$crossing
+}
+detailed_placement
+global_connect
+
 # TIMING AFTER THE TREE
 # Port budgets count from the register nearest the mean clock arrival, which
 # exists only once the tree is built, so the constraints are read again before
