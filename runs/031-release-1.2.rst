@@ -2,10 +2,11 @@ Run 031: release 1.2, the tree estimated on M3 and the hold touch-up
 ======================================================================
 
 Commit c7f92f0, ``make signoff`` on a clean clone beside the project with an
-empty build folder, flow and sign-off on cores 0 to 7, 105 for the build and sign-off and 9 for the project's checks minutes. It
-differs from run 030 by the SDC's preset and clear arcs, the clock tree
-estimated on M3 wires and the hold touch-up after the ECO stage. The SDC
-change moved the placement (HPWL 141,781 um against 141,906 um), so the
+empty build folder, flow and sign-off on cores 0 to 7: 105 minutes for the
+build and sign-off and 9 for the project's checks. It differs from run 030
+by the SDC's preset and clear arcs, the clock tree estimated on M3 wires and
+the hold touch-up after the ECO stage. The SDC change moved the placement
+(HPWL 141,781 um against 141,906 um), so the
 tree is not the one on which the M3 estimate was tried.
 
 Result
