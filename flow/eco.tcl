@@ -80,11 +80,27 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The through-bus registers are FIRM, and the legalizer keeps a FIRM cell
+# where it is even when it was sized up. A bus register sized from x1 to x2
+# then overlapped a new hold buffer by one site, and the check after fill
+# failed (run 032). A sized FIRM cell is legalized with the new cells and
+# made FIRM again.
+set firm {}
+foreach inst $changed {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "ECO cells added or resized: [llength $changed]"
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
+}
+check_placement
+puts "ECO cells added or resized: [llength $changed], of which FIRM: [llength $firm]"
 global_route -end_incremental
 
 # With nothing to mend, the routed database goes on unchanged. A database
