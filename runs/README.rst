@@ -336,3 +336,13 @@ layout-picture``.
      - 0
      - 4,895
      - :doc:`031-release-1.2`
+   * - 032
+     - 45a13aa
+     - release 1.2 candidate with leaf buffers on the far side of a bank and the views' clear arcs off, on a clean clone: stopped in the ECO stage (DPL-0033 after routing), because a sized FIRM bus register overlapped a new hold buffer; figures are the flow's final layout before the ECO stage, worst clock-pin slew there 29.1 ps at TT
+     - -99.5
+     - -535.5
+     - +1.5
+     - 0
+     - \-
+     - 4,947
+     - :doc:`032-bank-side-leaf-buffers`
