@@ -171,8 +171,8 @@ among them.
        so the SDC's bound on every path from ``rst_n``, one ``clk`` period
        without clock latency, missed these. The SDC enables the clear arcs
        in timing, and the plan states the bound.
-     - sign-off timing of the ``rst_n`` bound at SS, TT and FF (run 031:
-       ``rst_n`` to ``fill_ready`` +31.8 ps at SS)
+     - sign-off timing of the ``rst_n`` bound at SS, TT and FF (run 033:
+       ``rst_n`` to ``fill_ready`` +42.6 ps at SS)
    * - E12
      - The crossing table said that ``cfg_ack`` holds until acknowledged and
        that ``compute_released`` holds two ``hclk`` periods. A round answered
@@ -405,8 +405,8 @@ among them.
        so the SDC's bound on every path from ``rst_n``, one ``clk`` period
        without clock latency, missed these. The SDC enables the clear arcs
        in timing, and the plan states the bound.
-     - sign-off timing of the ``rst_n`` bound at SS, TT and FF (run 031:
-       ``rst_n`` to ``fill_ready`` +31.8 ps at SS)
+     - sign-off timing of the ``rst_n`` bound at SS, TT and FF (run 033:
+       ``rst_n`` to ``fill_ready`` +42.6 ps at SS)
    * - E12
      - The crossing table said that ``cfg_ack`` holds until acknowledged and
        that ``compute_released`` holds two ``hclk`` periods. A round answered

@@ -17,7 +17,7 @@ The repository's Makefile builds every view from a clean checkout with
 ``make views``, which also writes ``MANIFEST.txt`` with each file's size,
 SHA-256 and the commit it was built from. ``make signoff`` builds the same
 views and then signs the block off. The views go to ``build/flow/handoff/``.
-The figures below are from run 031, which built release 1.2. Release 1.1's
+The figures below are from run 033, which built release 1.2. Release 1.1's
 (run 028) and 1.0's (run 020) are in their release notes.
 
 .. list-table::
@@ -70,10 +70,10 @@ setup.
    * - View
      - Checked against
    * - GDS, SPEF, netlist
-     - sign-off's DRC, LVS, extraction and timing of the same layout (run 031)
+     - sign-off's DRC, LVS, extraction and timing of the same layout (run 033)
    * - Chain description
      - the scan shift simulation through every chain of the final netlist
-       (run 031)
+       (run 033)
    * - LEF
      - ``make check-views``: size equal to the die and 3:2, every port a pin
        on its edge and layer, supply pins on M9, obstructions on M1 to M7
@@ -86,12 +86,17 @@ setup.
 
 Each input pin of the Liberty views carries the port net's capacitance as
 a range, so that the chip's driver sees the smaller load on early paths
-as the block's own timing does. Through the views every port group's worst
-setup and hold slack agrees with the block's own within 0.07 ps at FF, and
-within 0.11 ps at SS but for ``fill_ready``'s output setup, 51.21 ps through the slow view against
-31.80 ps in the block, on a path from ``rst_n`` through the reset
-synchronizer's clear (run 031). The views also carry a setup arc on
-``rst_n`` from ``hclk``. Both are open.
+as the block's own timing does. The views leave out the paths of
+``rst_n`` through the reset synchronizer's asynchronous clear, which the
+block bounds from the pin, and give ``rst_n`` only its recovery check on
+``clk``. Through the views every port group's worst setup and hold slack
+agrees with the block's own within 0.07 ps at FF, and within 0.11 ps at SS
+but for two input groups: ``fill_*`` setup reads 117.85 ps through the slow
+view against 120.44 ps in the block, and ``bus_in_*`` setup 2.19 ps against
+5.96 ps (run 033). Their worst ports drive nets of up to 17.6 fF inside the
+block, to hold buffers ahead of the input buffers, and one pin capacitance
+does not give the chip's driver its delay into such a net. The views are
+pessimistic there, and the item is open.
 
 The banks have only a typical timing view. Timing at SS and FF takes them 10%
 slower, and each figure that rests on them is an estimate.
@@ -211,7 +216,7 @@ The views assume that each clock arrives at its pin with no source
 latency. The insertion delay from the pin to the registers is inside the
 views' arcs, so the chip's tree balances the pin against its own
 registers by these figures. Each clock pin drives one ``BUFx24`` beside it,
-which drives the block's tree (run 031, mean over the 3,549 registers and
+which drives the block's tree (run 033, mean over the 3,549 registers and
 8 banks on ``clk`` and the 120 registers on ``hclk``):
 
 .. list-table::
@@ -222,30 +227,30 @@ which drives the block's tree (run 031, mean over the 3,549 registers and
      - TT
      - FF
    * - ``clk`` insertion, mean (registers' min to max)
-     - 308.8 ps (275.1 to 340.9)
-     - 234.6 ps (206.3 to 266.5)
-     - 193.1 ps (168.0 to 227.4)
+     - 311.1 ps (275.0 to 341.4)
+     - 236.6 ps (206.3 to 272.5)
+     - 195.0 ps (167.9 to 233.1)
    * - ``clk`` global skew
-     - 65.7 ps
-     - 60.1 ps
-     - 59.4 ps
+     - 66.4 ps
+     - 66.2 ps
+     - 65.2 ps
    * - ``clk`` port-register skew from the mean (limit 47.15 ps)
-     - 28.6 ps
      - 30.9 ps
-     - 32.7 ps
+     - 34.6 ps
+     - 36.3 ps
    * - ``hclk`` insertion, mean
-     - 118.9 ps
-     - 90.3 ps
-     - 74.3 ps
+     - 119.3 ps
+     - 90.7 ps
+     - 74.7 ps
    * - ``hclk`` port-register skew from the mean
-     - 3.4 ps
      - 3.6 ps
      - 3.8 ps
+     - 4.0 ps
 
 The block keeps hold margin for the chip's flat timing, where hold inside a
-block reads a few picoseconds worse than the block alone. In run 031 the
-worst hold slack was +24.4, +17.9 and +13.6 ps at SS, TT and FF in both
-modes, and the worst output hold slack +80.5, +53.6 and +37.6 ps.
+block reads a few picoseconds worse than the block alone. In run 033 the
+worst hold slack was +25.3, +19.4 and +14.0 ps at SS, TT and FF in both
+modes, and the worst output hold slack +74.6, +52.6 and +37.0 ps.
 
 Inside, the two clocks meet only in one handshake loop, whose two toggles
 pass through two-flop synchronizers and which qualifies the configuration and
@@ -303,11 +308,11 @@ Power
   wide, with a VDD and a VSS stripe every 10.8 um across the core. The
   chip's grid connects to them from above. M8 and M9 carry no signals.
 * The static IR drop inside the block is held to 3% per rail, measured from
-  the M9 pins with each bank at 2.5 mW. In run 031 it was 2.55% on VDD and
+  the M9 pins with each bank at 2.5 mW. In run 033 it was 2.58% on VDD and
   1.71% on VSS (estimates, from the banks' typical-only model), so the
-  chip's grid above the M9 pins may drop at most 0.45% on VDD and 1.29% on
+  chip's grid above the M9 pins may drop at most 0.42% on VDD and 1.29% on
   VSS, since the drops add.
-* Power on the bench's sustained workload is 69.2 mW at TT (run 031). It is
+* Power on the bench's sustained workload is 69.4 mW at TT (run 033). It is
   an estimate, because the banks' power comes from their typical-only
   model.
 * Signals use M1 to M7 only.
@@ -348,11 +353,10 @@ list, and the scan shift simulation checks both against that netlist.
 Status
 ------
 
-This repository builds release 1.2, which is not signed off yet: run 031,
-one ``make signoff`` at commit c7f92f0 on a clean clone, failed on the
-clock-pin slew at TT (60.049 ps against 60 ps at two pins) and on the view
-check, whose Liberty views now carry ``rst_n`` arcs through the reset
-synchronizer's clear. Both are listed in ``signoff/pending``. The released
+This repository builds release 1.2, which is not signed off yet: run 033,
+``make signoff`` at commit 01e5abd on a resumed clean clone, failed only on
+the planted view fault, which the view check's own failure on two input
+groups at SS hides. It is listed in ``signoff/pending``. The released
 hand-off is release 1.1, built in run 028 at commit c4b74a8, with the
 integration notes of that commit. Release 1.0 was built from commit f8bdfd1
 in run 020. Each release note lists what was not run and the known

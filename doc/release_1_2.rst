@@ -2,14 +2,15 @@ Jalousie-TFU release 1.2
 ========================
 
 Release 1.2 closes two faults of release 1.1, one in the RTL and one in the
-constraints, and is built by a new run from RTL. It was built in run 031 at
-commit c7f92f0, on a clean clone beside the project, by one ``make
-signoff``. It is not signed off. Sign-off gave SIGNOFF FAIL with 27 checks
-passing and two failing, the clock-pin slew at TT (60.049 ps against 60 ps
-at two pins) and the faults check, which could not judge the planted late
-clock-to-output because the project's view check fails on the clean layout.
-Both stand in ``signoff/pending`` with their figures, and the released
-hand-off is still release 1.1 until this one signs off.
+constraints, and is built by a new run from RTL. Its latest build is run
+033, ``make signoff`` at commit 01e5abd in the clean clone of run 032,
+resumed at the ECO stage. It is not signed off. Sign-off gave SIGNOFF FAIL
+with 28 checks passing and one failing: the faults check could not judge
+the planted late clock-to-output, because the project's view check fails on
+the clean layout, where two input groups read 2.58 and 3.77 ps more
+pessimistic through the SS view than in the block. The item stands in
+``signoff/pending`` with its figures, and the released hand-off is still
+release 1.1 until this one signs off.
 
 What changed and why
 --------------------
@@ -41,7 +42,7 @@ constant is now set on the scan flops' ``SE`` pins, and ``shift`` times
 every chain link and chain end at SS, TT and FF (design review, rows R11
 and E6). The hand-off's shift SDC is the same file.
 
-Three flow changes came with the new run.
+Five flow changes came with the new run.
 
 * The SDC enables OpenSTA's preset and clear arcs, so that the one-period
   bound on every path from ``rst_n`` also reaches what the reset
@@ -56,6 +57,18 @@ Three flow changes came with the new run.
   at -9.5 ps at FF in run 030. The touch-up times the routed block, buffers
   only the paths under 14 ps with every other cell locked, and routes only
   the new nets, with every other wire fixed but those beside a new cell.
+* Registers of a clock leaf net that lie on the other side of a bank from
+  its buffer get a leaf buffer of their own. A leaf wire cannot cross a
+  bank below M5, and two rotate select registers clocked across two banks
+  read 60.049 ps of clock-pin slew at TT in run 031, against sign-off's
+  60 ps. In run 033 the worst was 28.4 ps.
+* The ECO stage legalizes a cell that it sized even when it is FIRM, as the
+  through-bus registers are. In run 032 a sized bus register overlapped a
+  new hold buffer, and the stage stopped after routing.
+
+The Liberty views are written with OpenSTA's preset and clear arcs off, so
+that ``rst_n`` keeps only its recovery check on ``clk``. With the arcs on,
+run 031's views carried an ``rst_n`` check on ``hclk``.
 
 For the chip, as the integration notes' section on release 1.2 says, the
 ports, pins, pin order, outline and supply mesh are as before. The
@@ -71,24 +84,24 @@ abstract LEF, SS and FF Liberty, the scan-inserted netlist with its chain
 description, SPEF, the SDC for ``func`` and ``shift``, the specification and
 the reference model, and ``MANIFEST.txt`` with each file's size, SHA-256 and
 the commit. Nothing in it is committed. ``make signoff`` built the views
-in run 031, and ``make views`` was not run.
+in run 033, and ``make views`` was not run.
 
 Sign-off
 --------
 
-``make signoff`` in run 031 ended with::
+``make signoff`` in run 033 ended with::
 
-   FAIL  clocks       14 of 16 items passed, 321 s
-         fail slew/func/TT: 60.049 ps (at most 60), u_rotate.g_lane[0].near_select$_DFF_P_/CLK; 2 of 3669 pins over
-   ERROR faults       10 of 11 items passed, 484 s
-         error late_result_view: the command fails without the fault: [ERROR FLW-0782] 2 view checks failed
-   SIGNOFF FAIL jalousie_tfu (not signed off): 27 passed; failed: clocks, faults; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS  clocks       16 of 16 items passed, 623 s
+   ERROR faults       10 of 11 items passed, 665 s
+         error late_result_view: the command fails without the fault: [ERROR FLW-0781] 2 view timing checks failed at slow
+   SIGNOFF FAIL jalousie_tfu (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
 
-The view check fails because the SDC now times ``rst_n`` through the reset
-synchronizer's clear: the Liberty views carry a setup arc on ``rst_n`` from
-``hclk``, and ``fill_ready``'s output setup at SS reads 51.21 ps through the
-slow view against 31.80 ps in the block. ``signoff run --release`` was not
-run.
+The view check fails on two input groups at SS: ``fill_*`` setup reads
+117.85 ps through the slow view against 120.44 ps in the block, and
+``bus_in_*`` setup 2.19 ps against 5.96 ps. The worst ports drive long nets
+inside the block to hold buffers ahead of their input buffers, and the
+view's one pin capacitance does not give the port driver its delay into
+the extracted net. ``signoff run --release`` was not run.
 
 Figures
 -------
@@ -98,37 +111,37 @@ Figures
 
    * - Figure
      - Release 1.1 (run 028)
-     - Release 1.2 (run 031)
+     - Release 1.2 (run 033)
    * - Setup slack at SS, ``func``
      - +13.6 ps (estimate)
-     - +14.4 ps, a bank read path (estimate)
+     - +6.0 ps, the ``bus_in_data[244]`` input path
    * - Hold slack at SS, TT and FF, both modes
      - +30.7, +18.2 and +10.7 ps
-     - +24.4, +17.9 and +13.6 ps
+     - +25.3, +19.4 and +14.0 ps
    * - Output hold slack at SS, TT and FF
      - +94.0, +62.7 and +42.8 ps
-     - +80.5, +53.6 and +37.6 ps
+     - +74.6, +52.6 and +37.0 ps
    * - ``clk`` global skew at SS, TT and FF (specification 70 ps)
      - 64.4, 50.4 and 44.2 ps
-     - 65.7, 60.1 and 59.4 ps
+     - 66.4, 66.2 and 65.2 ps
    * - ``clk`` mean insertion at SS, TT and FF
      - 298.8, 227.0 and 187.0 ps
-     - 308.8, 234.6 and 193.1 ps
+     - 311.1, 236.6 and 195.0 ps
    * - Port-register skew at SS, TT and FF (sign-off 47.15 ps)
      - 22.6, 19.9 and 18.7 ps
-     - 28.6, 30.9 and 32.7 ps
+     - 30.9, 34.6 and 36.3 ps
    * - Clock-pin slew at TT (sign-off 60 ps)
      - 28.2 ps
-     - 60.049 ps
+     - 28.4 ps
    * - Static IR drop, VDD and VSS (3% per rail)
      - 1.99% and 1.62% (estimate)
-     - 2.55% and 1.71% (estimate)
+     - 2.58% and 1.71% (estimate)
    * - Power on the bench workload at TT
      - 69.0 mW (estimate)
-     - 69.2 mW (estimate)
+     - 69.4 mW (estimate)
    * - Cells placed
      - 35,162
-     - 35,837
+     - 36,091
    * - Scan inputs timed in ``shift``
      - 804 of 3,667 (run 030's layout)
      - 3,667 of 3,667
@@ -136,24 +149,31 @@ Figures
 What was run
 ------------
 
-* One ``make signoff`` on a clean clone of commit c7f92f0 beside the
-  project, with an empty build folder, so that sign-off compared the
-  locked limits, on 8 pinned cores (run 031). It built the block from RTL to
-  GDS with the hand-off views, ran every sign-off check at SS, TT and FF in
-  both modes with the eleven planted faults, and ran the project's own
-  checks: the scan shift simulation, the four-state reset simulation, the
+* Run 033: ``make signoff`` at commit 01e5abd in the clean clone of run
+  032 (commit 45a13aa, built from an empty build folder beside the
+  project), on 8 pinned threads. The flow's stages up to the final layout
+  were kept, since none of their inputs had changed. The ECO stage, the
+  hold touch-up, the views, every sign-off check at SS, TT and FF in both
+  modes with the eleven planted faults, and the project's own checks ran
+  again: the scan shift simulation, the four-state reset simulation, the
   reset-edge bench, the gate-rule check, the floorplan and scan checks,
   the clock-tree check at SS, TT and FF, and the view check.
-* Run 030, the same at commit 79ef120, before the preset and clear arcs,
-  the M3 clock estimate and the hold touch-up.
+* Run 032, which stopped in the ECO stage, and run 031, one ``make
+  signoff`` on a clean clone of commit c7f92f0, which failed on the
+  clock-pin slew and on the views' ``rst_n`` arcs.
+* Run 030, one ``make signoff`` on a clean clone of commit 79ef120, before
+  the preset and clear arcs, the M3 clock estimate and the hold touch-up.
 * The reset-edge bench on release 1.1's RTL, on the RTL of d2e1f61 and on
   the planted faults, and the count of timed endpoints by mode on run 030's
   layout.
-* CI's command (``.ci/run``, with an empty home) on a clean clone of
-  commit c7f92f0.
+* CI's command (``.ci/run``, with an empty home) on clean clones of
+  commits c7f92f0 and 45a13aa, and on the commit that records run 033.
 
 What was not run
 ----------------
+
+* No run from an empty build folder was made at commit 01e5abd. A clean
+  clone of it was started and stopped in its flow.
 
 * The block was not timed flat inside a chip.
 * The banks have only a typical timing and power model. Bank paths, power
@@ -170,9 +190,12 @@ What was not run
 Known weaknesses
 ----------------
 
-* Open: the clock-pin slew at TT (60.049 ps at two pins) and the view
-  check with ``rst_n``'s arcs through the synchronizer's clear. Both are in
-  ``signoff/pending``.
+* Open: the view check on two input groups at SS, and with it the planted
+  view fault. Both are in ``signoff/pending``.
+* The hold buffers of the through-bus inputs sit on the port nets, ahead of
+  the input buffers, and some of those nets run 15 um or more into the bank
+  block's east channel. The worst setup path at SS (+6.0 ps) has seven hold
+  buffers in series.
 * The registered reset samples the asynchronous assertion in one flop that
   fans out to the counters, the snapshot and the handshake, with no second
   synchronizer stage. Its output has the rest of the cycle to settle.

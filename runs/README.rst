@@ -8,8 +8,8 @@ from run 006 on), area is the standard-cell area in um2 without the banks. A
 dash means the stage did not produce the figure. Runs from 006 on that
 reached GDS give sign-off's own figures. ``signoff.csv`` holds those of the
 last recorded sign-off of each configuration, written by ``signoff run
---record`` (run 031 for ``jalousie_tfu``, run 028 for the counters_reset
-ECO), ``layout.png`` is run 031's final layout and
+--record`` (run 033 for ``jalousie_tfu``, run 028 for the counters_reset
+ECO), ``layout.png`` is run 033's final layout and
 ``layout_counters_reset.png`` release 1.1's, drawn by ``make
 layout-picture``.
 
@@ -346,3 +346,13 @@ layout-picture``.
      - \-
      - 4,947
      - :doc:`032-bank-side-leaf-buffers`
+   * - 033
+     - 01e5abd
+     - run 032's build resumed at the ECO stage with sized FIRM cells legalized: SIGNOFF FAIL on the planted view fault only, which the view check's own failure hides (two input groups 2.6 and 3.8 ps more pessimistic through the SS view, on long port nets to hold buffers); clock-pin slew 28.4 ps at TT, hold +14.0 ps at FF; pending
+     - +6.0
+     - 0.0
+     - +14.0
+     - 0
+     - 0
+     - 4,915
+     - :doc:`033-release-1.2-eco-firm`

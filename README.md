@@ -12,28 +12,31 @@ at 2 ns.
 
 ![Final layout by unit](runs/layout.png)
 
-The picture is the final layout of run 031, drawn by `make
+The picture is the final layout of run 033, drawn by `make
 layout-picture`: the standard cells coloured by unit, the clock tree and
 repair buffers in light grey, and the eight banks outlined at the east edge,
 with the through-bus strips above and below them. Fill, taps, supply and
 routing are not drawn.
 
-**Release 1.2 is not signed off.** Run 031, one `make signoff` at commit
-c7f92f0 on a clean clone beside the project, gave SIGNOFF FAIL with 27
-checks passing and two failing, both listed in `signoff/pending`:
+**Release 1.2 is not signed off.** Run 033, `make signoff` at commit
+01e5abd, gave SIGNOFF FAIL with 28 checks passing and one failing, listed in
+`signoff/pending`. The faults check could not judge the planted late
+clock-to-output, because the project's view check fails on the clean
+layout: at SS two input groups read more pessimistic through the slow
+Liberty view than in the block (`fill_*` setup 117.85 ps against
+120.44 ps, `bus_in_*` setup 2.19 ps against 5.96 ps). Their worst ports
+drive long nets inside the block to hold buffers, which one pin capacitance
+in the view does not model to 1 ps.
 
-- the clock-pin slew at TT is 60.049 ps against 60 ps at two registers of
-  the rotate network's lane 0, 25 um from their leaf buffer;
-- the faults check could not judge the planted late clock-to-output,
-  because the project's view check fails on the clean layout. Since the SDC
-  times `rst_n` through the reset synchronizer's clear, the Liberty views
-  carry an `rst_n` arc from `hclk`, and `fill_ready`'s output setup at SS
-  reads 51.2 ps through the slow view against 31.8 ps in the block.
-
-Hold, setup, equivalence, crossings, routing, DRC, LVS, IR drop, the bench
-on RTL and netlists, coverage and mutants passed, and the clock-tree check
-passed at SS, TT and FF. `signoff run --release` and `make views` were not
-run. The released hand-off is still release 1.1.
+Run 033 resumed the build of run 032, a clean clone of commit 45a13aa,
+after one commit that changed only the ECO stage, so the flow's stages up to
+the final layout were not run again. Slack, clocks, equivalence, crossings,
+routing, DRC, LVS, IR drop, the bench on RTL and netlists, coverage and
+mutants passed, and so did the project's other checks. The clock-pin slew
+and the `rst_n` arcs of the views, open after run 031, are closed.
+`signoff run --release` and `make views` were not run, and no run from an
+empty build folder was made at this commit. The released hand-off is still
+release 1.1.
 
 Release 1.2 closes two faults of release 1.1:
 
@@ -52,12 +55,15 @@ Release 1.2 closes two faults of release 1.1:
   pins: `shift` times all 3,667 chain links, against 804 before (run 030).
 
 It is a new run from RTL, not an ECO, with the counters_reset change of
-release 1.1 in the RTL. Two flow changes came with it: the clock tree is
-estimated on M3 wires, which is what the routed tree measures (run 030), and
-a hold touch-up after the ECO stage buffers only the paths that the ECO
-stage's whole-block routing left under 14 ps and routes only their nets.
-The SDC also times the paths from `rst_n` through the reset synchronizer's
-asynchronous clear. The release note, Jalousie-TFU release 1.2, lists what
+release 1.1 in the RTL. Several flow changes came with it: the clock tree is
+estimated on M3 wires, which is what the routed tree measures (run 030); a
+hold touch-up after the ECO stage buffers only the paths that the ECO
+stage's whole-block routing left under 14 ps and routes only their nets;
+registers on the other side of a bank from their clock leaf buffer get a
+leaf buffer of their own (run 032); and the ECO stage legalizes a sized
+FIRM cell (run 032). The SDC also times the paths from `rst_n` through the
+reset synchronizer's asynchronous clear, and the Liberty views leave those
+paths out. The release note, Jalousie-TFU release 1.2, lists what
 changed, what was run and what was not, and the known weaknesses.
 
 **Release 1.1 is built from commit c4b74a8** (run 028): release 1.0 with the
@@ -89,7 +95,8 @@ design is neither padded to the estimate nor cut in function.
 
 ## Targets and results
 
-Figures are from run 031, `make signoff` at commit c7f92f0 on a clean clone.
+Figures are from run 033, `make signoff` at commit 01e5abd on run 032's
+clean clone, resumed at the ECO stage.
 Release 1.1's (run 028) and 1.0's (run 020) are in their release notes.
 `func` timing is with 5% OCV, 28 ps of setup and 8 ps of hold uncertainty on
 `clk`. Paths through the banks, the power and the IR drop rest on the banks'
@@ -97,32 +104,32 @@ typical-only model and are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, single-level | 2.0 clocks per sample at most | 2.0 | 031, bench workload | met |
-| Throughput, blended | 4.0 clocks per sample at most | 4.0 | 031, bench workload | met |
-| Latency, single-level | 16 cycles at most | 13 | 031, bench workload | met |
-| Latency, blended | 20 cycles at most | 15 | 031, bench workload | met |
-| Through-bus latency | exactly 2 cycles | 2 | 031, bench workload | met |
-| Counters across a compute reset | interface specification | every read checked across 809 compute resets in the counters_reset run, and at the assertion edge in the reset-edge bench (32 trials, 1,540 fabric copies) | 031, bench and reset-edge | met |
-| Compute clock, setup at SS | 943 ps, slack not negative | +14.4 ps (`func`, a bank read path, estimate) | 031 | met |
-| Hold | not negative at SS, TT and FF; the block keeps +6 ps for the chip | +24.4, +17.9 and +13.6 ps, both modes; output hold +80.5, +53.6 and +37.6 ps | 031 | met |
-| Fabric clock | 2 ns, asynchronous to `clk` | timed in both modes, crossings bounded, the release synchronizer among them | 031 | met |
-| Scan shift | 10 ns in its own mode | `shift` timed at SS, TT and FF with every chain link and chain end (3,667 of 3,667 scan inputs, against 804 with release 1.1's SDC, run 030); shift simulation through all 17 chains passes | 031 | met |
-| Port budgets | request and result 40%, fill 50%, through-bus 55%, AHB 45% | all ports within budget, counted from the mean clock arrival | 031 | met |
-| Port-register skew (sign-off) | within 47.15 ps of the mean | 28.6, 30.9 and 32.7 ps at SS, TT and FF | 031 | met |
-| Clock-pin slew at TT (sign-off) | 60 ps at most | 60.049 ps at two pins (u_rotate.g_lane[0] near and far select) | 031 | not met (pending) |
-| Global skew (specification) | 70 ps at most | 65.7, 60.1 and 59.4 ps at SS, TT and FF | 031, clock-tree check | met |
-| Mean insertion delay (specification) | 282-338, 200-256 and 154-210 ps | 308.8, 234.6 and 193.1 ps | 031, clock-tree check | met |
-| Starting utilization | 54% | 53.95% (within 0.5 points) | 031, final-layout check | met |
-| Outline | die 3:2, long side horizontal; 13,450 to 13,600 um2 | die 142.560 x 95.040 um (1.500), 13,549 um2 | 031 | met, frozen |
-| Pin sides | bus in north and out south, request, result and AHB west, fill east | as specified | 031, final-layout check | met |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal net above M7, no supply above M9 | 031 | met |
-| Static IR drop | 3% per rail, banks at 2.5 mW | 2.55% VDD, 1.71% VSS (estimate) | 031 | met |
-| SLVT share | 35% of cells at most | 11.6% (4,157 of 35,837) | 031, final-layout check | met |
-| DRC, LVS | no error beyond a stock block's | no marker outside the stock rule classes; LVS clean | 031 | met |
-| Cells | planned 72,000, synthesized cells at most 1.5 times that | 29,213 synthesized, 27,273 logic cells without buffers and ties, 35,837 placed | 031 | met |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 031 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is caught by `make gate-rule` | 031 | met |
-| Hand-off views | port slacks through each Liberty view within 1 ps of the block's | at FF every port group within 0.07 ps; at SS all but `fill_ready`'s output setup, 51.2 ps through the view against 31.8 ps; an `rst_n` arc from `hclk` in both views | 031, view check | not met (pending) |
+| Throughput, single-level | 2.0 clocks per sample at most | 2.0 | 033, bench workload | met |
+| Throughput, blended | 4.0 clocks per sample at most | 4.0 | 033, bench workload | met |
+| Latency, single-level | 16 cycles at most | 13 | 033, bench workload | met |
+| Latency, blended | 20 cycles at most | 15 | 033, bench workload | met |
+| Through-bus latency | exactly 2 cycles | 2 | 033, bench workload | met |
+| Counters across a compute reset | interface specification | every read checked across 809 compute resets in the counters_reset run, and at the assertion edge in the reset-edge bench (32 trials, 1,540 fabric copies) | 033, bench and reset-edge | met |
+| Compute clock, setup at SS | 943 ps, slack not negative | +6.0 ps (`func`, `bus_in_data[244]` to its register) | 033 | met |
+| Hold | not negative at SS, TT and FF; the block keeps +6 ps for the chip | +25.3, +19.4 and +14.0 ps, both modes; output hold +74.6, +52.6 and +37.0 ps | 033 | met |
+| Fabric clock | 2 ns, asynchronous to `clk` | timed in both modes, crossings bounded, the release synchronizer among them | 033 | met |
+| Scan shift | 10 ns in its own mode | `shift` timed at SS, TT and FF with every chain link and chain end (3,667 of 3,667 scan inputs, against 804 with release 1.1's SDC, run 030); shift simulation through all 17 chains passes | 033 | met |
+| Port budgets | request and result 40%, fill 50%, through-bus 55%, AHB 45% | all ports within budget, counted from the mean clock arrival | 033 | met |
+| Port-register skew (sign-off) | within 47.15 ps of the mean | 30.9, 34.6 and 36.3 ps at SS, TT and FF | 033 | met |
+| Clock-pin slew at TT (sign-off) | 60 ps at most | 28.4 ps (`u_texel_buffer.fill_block[1]`) | 033 | met |
+| Global skew (specification) | 70 ps at most | 66.4, 66.2 and 65.2 ps at SS, TT and FF | 033, clock-tree check | met |
+| Mean insertion delay (specification) | 282-338, 200-256 and 154-210 ps | 311.1, 236.6 and 195.0 ps | 033, clock-tree check | met |
+| Starting utilization | 54% | 53.95% (within 0.5 points) | 033, final-layout check | met |
+| Outline | die 3:2, long side horizontal; 13,450 to 13,600 um2 | die 142.560 x 95.040 um (1.500), 13,549 um2 | 033 | met, frozen |
+| Pin sides | bus in north and out south, request, result and AHB west, fill east | as specified | 033, final-layout check | met |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal net above M7, no supply above M9 | 033 | met |
+| Static IR drop | 3% per rail, banks at 2.5 mW | 2.58% VDD, 1.71% VSS (estimate) | 033 | met |
+| SLVT share | 35% of cells at most | 11.6% (4,179 of 36,091) | 033, final-layout check | met |
+| DRC, LVS | no error beyond a stock block's | no marker outside the stock rule classes; LVS clean | 033 | met |
+| Cells | planned 72,000, synthesized cells at most 1.5 times that | 29,213 synthesized, 27,273 logic cells without buffers and ties, 36,091 placed | 033 | met |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 033 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is caught by `make gate-rule` | 033 | met |
+| Hand-off views | port slacks through each Liberty view within 1 ps of the block's | at FF every port group within 0.07 ps; at SS all but two input groups, `fill_*` setup 117.85 ps through the view against 120.44 ps and `bus_in_*` setup 2.19 ps against 5.96 ps | 033, view check | not met (pending) |
 
 ## Running it
 
@@ -248,21 +255,29 @@ Notes on the checks:
 
 ## What is open
 
-- The clock-pin slew at TT, 60.049 ps against 60 ps at the clock pins of
-  `u_rotate.g_lane[0].near_select` and `far_select` (run 031). The leaf
-  buffer of their branch sits 25 um away among the branch's other loads;
-  splitting the leaf net with a buffer beside them, as `flow/post_cts.tcl`
-  does for far gates, is the next change.
 - The view check (`make check-views`) and, through it, the planted fault
-  `late_result_view`: the SDC's preset and clear arcs give the Liberty views
-  an `rst_n` arc from `hclk` and a `fill_ready` output setup through `rst_n`
-  that differs from the block's by 19.4 ps at SS (run 031).
+  `late_result_view` (run 033). At SS the slow view reads `fill_*` input
+  setup 2.58 ps and `bus_in_*` input setup 3.77 ps more pessimistic than the
+  block. The worst ports drive long nets inside the block to hold buffers
+  that the repairs placed away from the full bus strip (`bus_in_data[244]`:
+  17.6 fF to the first of five hold buffers ahead of its input buffer), and
+  the view's single pin capacitance does not give the port driver the delay
+  that it has into the extracted net. Keeping hold buffers off the port
+  nets is the next change.
+- A run from an empty build folder at the commit that closes this, then
+  `make views` and `signoff run --release`.
 - The banks have no built-in memory test and are in no scan chain.
 
 ## Known weaknesses
 
-- The setup slack at SS (+14.4 ps in run 031) rests on the banks' typical-only model
-  where its path reads a bank, and is an estimate.
+- The setup slack at SS is +6.0 ps (run 033), on the path from
+  `bus_in_data[244]` through seven hold buffers in series to its register.
+  The bank read paths rest on the banks' typical-only model, and their
+  slack is an estimate.
+- The repairs put hold buffers for the through-bus inputs on the port nets
+  ahead of the input buffers, and the bus strip is full, so some port nets
+  run 15 um or more into the bank block's east channel. The chip's driver
+  then sees a long net, which the Liberty views model as one capacitance.
 - The ECO stage routes the whole block again after a change, which moved
   clock leaf wires and took up to 23.5 ps of hold from one scan link in run
   030. The hold touch-up mends what is left under 14 ps, but it times only
