@@ -192,10 +192,10 @@ Known weaknesses
 
 * Open: the view check on two input groups at SS, and with it the planted
   view fault. Both are in ``signoff/pending``.
-* The hold buffers of the through-bus inputs sit on the port nets, ahead of
-  the input buffers, and some of those nets run 15 um or more into the bank
-  block's east channel. The worst setup path at SS (+6.0 ps) has seven hold
-  buffers in series.
+* Input buffers are not kept beside their pins, and the hold buffers of
+  the through-bus inputs sit on the port nets ahead of them. In run 033,
+  217 input port nets span more than 15 um. The worst setup path at SS
+  (+6.0 ps) has seven hold buffers in series.
 * The registered reset samples the asynchronous assertion in one flop that
   fans out to the counters, the snapshot and the handshake, with no second
   synchronizer stage. Its output has the rest of the cycle to settle.

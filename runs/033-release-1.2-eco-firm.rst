@@ -57,6 +57,15 @@ delay to the first buffer. The two do not cancel, and the view is 3.77 ps
 pessimistic. In run 031 the worst port of each group had a short net, and
 every group agreed within 0.11 ps.
 
+A probe on run 032's placement marked every input port net dont_touch
+ahead of the tree's repair, so that no hold buffer could go on it, and ran
+to global route. It made the port nets no shorter: 246 input port nets
+spanned more than 15 um (half-perimeter of the pin and its loads), against
+217 at global route in run 032 and in run 033's final layout, and WNS at global route was -91.5 ps against
+-68.4 ps. The input buffers are not kept beside their pins either, so the
+fix belongs in the views: each input is to get the driver's effective
+capacitance and the wire delay that the block times with the driver.
+
 Figures
 -------
 

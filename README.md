@@ -263,7 +263,11 @@ Notes on the checks:
   17.6 fF to the first of five hold buffers ahead of its input buffer), and
   the view's single pin capacitance does not give the port driver the delay
   that it has into the extracted net. Keeping hold buffers off the port
-  nets is the next change.
+  nets does not shorten them: tried on run 033's placement up to global
+  route, it left 246 input port nets spanning more than 15 um, against 217
+  without it. The next change is in the views, which are to give each
+  input the driver's effective capacitance and the wire delay that the
+  block times with the driver.
 - A run from an empty build folder at the commit that closes this, then
   `make views` and `signoff run --release`.
 - The banks have no built-in memory test and are in no scan chain.
@@ -274,10 +278,10 @@ Notes on the checks:
   `bus_in_data[244]` through seven hold buffers in series to its register.
   The bank read paths rest on the banks' typical-only model, and their
   slack is an estimate.
-- The repairs put hold buffers for the through-bus inputs on the port nets
-  ahead of the input buffers, and the bus strip is full, so some port nets
-  run 15 um or more into the bank block's east channel. The chip's driver
-  then sees a long net, which the Liberty views model as one capacitance.
+- Input buffers are not kept beside their pins, and the repairs put hold
+  buffers for the through-bus inputs on the port nets ahead of them. In run
+  033, 217 input port nets span more than 15 um. The chip's driver then
+  sees a long net, which the Liberty views model as one capacitance.
 - The ECO stage routes the whole block again after a change, which moved
   clock leaf wires and took up to 23.5 ps of hold from one scan link in run
   030. The hold touch-up mends what is left under 14 ps, but it times only
