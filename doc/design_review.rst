@@ -124,71 +124,6 @@ among them.
        at 1 on the scan flops' pins, not on the port (row E6).
      - sign-off timing of ``shift`` at SS, TT and FF, and the timed
        endpoints counted in each mode (run 030)
-   * - E7
-     - With ``cfg_ack`` cleared by the plain reset, ``cfg_ack`` takes the
-       reset at E1 and the registered reset only at E2, just after the
-       compute side answered a round with 1. The round is due again at E2,
-       the snapshot loads with no acknowledge change, and the fabric, acting
-       on the earlier answer, copies it less than one ``clk`` period later.
-     - serious
-     - ``cfg_ack`` and the configuration copy take the registered reset too,
-       so every load comes with an answer and none follows a clear.
-     - the reset-edge bench's case (c) and its settle check on every copy,
-       which fail on the earlier RTL and on a planted fault
-   * - E8
-     - The reset-length derivation counted 4 clk + 4 hclk. Through the
-       registered reset ``cfg_ack`` is cleared up to 3 ``clk`` edges after
-       the fall, and the fabric can act twice, which makes 6 clk + 4 hclk.
-     - minor
-     - The derivation counts 6 clk + 4 hclk. The minimum of 16 ``clk`` and
-       8 ``hclk`` cycles still covers it at any ratio.
-     - resets runs at the minimum lengths
-   * - E9
-     - With the clocks within a flop's window of each other, a fabric reset
-       asserted again one ``hclk`` cycle after its release cuts the request
-       toggle to a pulse that the compute side can miss. The first round
-       after the release has cleared ``counts_stale``, so a later round
-       copies a snapshot from before the compute reset.
-     - minor
-     - The specification asks for ``ahb_hresetn`` to stay high for
-       4 clk + 4 hclk between two resets. The functional and shift clocks
-       are not that close.
-     - none; the bench keeps the rule and its clocks are never that close
-   * - E10
-     - The traffic lag rule said that a read covers "all cycles before" an
-       edge, which read as including the cycle that ends at it, and then
-       allowed one ``clk`` more than stated.
-     - minor
-     - The rule reads "every cycle that ends before" the edge.
-     - counters runs (every read against the lag bound)
-   * - E11
-     - The plan gave no bound on the path from ``rst_n`` through the reset
-       synchronizer's clear to the registered reset and the control state.
-       Without one, the registered reset could rise at E3 and a port could
-       take a transfer at E2.
-     - moderate
-     - OpenSTA timed no path through the synchronizer's asynchronous clear,
-       so the SDC's bound on every path from ``rst_n``, one ``clk`` period
-       without clock latency, missed these. The SDC enables the clear arcs
-       in timing, and the plan states the bound.
-     - sign-off timing of the ``rst_n`` bound at SS, TT and FF (run 033:
-       ``rst_n`` to ``fill_ready`` +42.6 ps at SS)
-   * - E12
-     - The crossing table said that ``cfg_ack`` holds until acknowledged and
-       that ``compute_released`` holds two ``hclk`` periods. A round answered
-       just before the registered reset rises gives a one-cycle
-       ``cfg_ack`` pulse, and a short ``rst_n`` high time a short release.
-     - minor
-     - The table states both cases and why either outcome is safe.
-     - counters_reset runs and the reset-edge bench's case (b)
-   * - E13
-     - "Writes made during the reset arrive one round later" was untrue
-       both ways: the fabric's second act under the reset can carry a write
-       into the first round after the release, and a write just before the
-       reset can wait for the second.
-     - minor
-     - The interface specification gives the first or the second round.
-     - resets runs, whose configuration check allows either round
    * - S1
      - A fill offered while a stall held a request's later beat in the
        address stage was written in an idle bank cycle of the stall. That
