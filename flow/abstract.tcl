@@ -1,9 +1,10 @@
 # HAND-OFF TIMING VIEW AND ABSTRACT
-# Run twice a corner, with CORNERS naming one corner, so that the view holds
-# only that corner's delays. The run without TFU_ABSTRACT reads the port
-# drivers and records the slews that they give. The run with it writes
-# the view from those slews without the drivers, because
-# write_timing_model would count the clock port's driver into every arc.
+# Run three times a corner, with CORNERS naming one corner, so that the view
+# holds only that corner's delays. The block step times the layout with the
+# port drivers, the lumped step times the same drivers into each input's
+# view capacitance alone, and the view step writes the view from what the
+# first two found, without the drivers, because write_timing_model would
+# count the clock port's driver into every arc.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -12,13 +13,51 @@ set ::clock_tree_built 1
 
 set corner [lindex $::env(CORNERS) 0]
 set base $::env(OBJECTS_DIR)/jalousie_tfu_$corner
+set step $::env(TFU_ABSTRACT_STEP)
+if {$step ni {block lumped view} || ($step eq "view") != [info exists ::env(TFU_ABSTRACT)]} {
+  utl::error FLW 787 "TFU_ABSTRACT_STEP must be block, lumped or view, and TFU_ABSTRACT set for view alone"
+}
+set scene [sta::cmd_scene]
 
-if {![info exists ::env(TFU_ABSTRACT)]} {
+# Delay in ps from each input port to each load of its net, by edge and
+# extreme, for the loads that a timed edge reaches both ways. The names are
+# kept without escapes, as they are matched to the SDF.
+proc port_net_delays {} {
+  sta::find_timing_cmd 1
+  set delays [dict create]
+  foreach port [all_inputs] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq {}} {
+      continue
+    }
+    set port_pin [sta::get_port_pin $port]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set load [dict create]
+      foreach edge {rise fall} {
+        foreach extreme {min max} {
+          set start [get_property $port_pin arrival_${extreme}_$edge]
+          set end [get_property $pin arrival_${extreme}_$edge]
+          if {[string is double -strict $start] && [string is double -strict $end]
+              && abs($start) < 1e9 && abs($end) < 1e9} {
+            dict set load $edge $extreme [expr {$end - $start}]
+          }
+        }
+      }
+      if {[llength [concat {*}[dict values $load]]] == 8} {
+        dict set delays [string map {\\ ""} [get_full_name $port]] [string map {\\ ""} [get_full_name $pin]] $load
+      }
+    }
+  }
+  return $delays
+}
+
+if {$step eq "block"} {
   # PORT SLEWS
   # Without its driver a port's wire gives its loads a slower slew than
   # sign-off finds, so the loads' slews are recorded with the port's own.
   read_spef $::env(RESULTS_DIR)/6_final.spef
   read_sdc $::env(TFU_SDC)
+  set ::sta_preset_clear_arcs_enabled 0
   set target [open $base.slews.sdc w]
   foreach port [all_inputs] {
     set name [get_full_name $port]
@@ -36,12 +75,67 @@ if {![info exists ::env(TFU_ABSTRACT)]} {
   }
   close $target
   puts "Port slews at $corner written to $base.slews.sdc"
+
+  # PORT NETS WITH THEIR DRIVERS
+  # The view's input capacitance is the port net's, and the driver's delay
+  # into the extracted net is recorded against it.
+  set caps [dict create]
+  foreach port [all_inputs] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net ne {}} {
+      dict set caps [get_full_name $port] \
+        [lmap extreme {min max} {sta::capacitance_sta_ui [$net capacitance $scene $extreme]}]
+    }
+  }
+  set target [open $base.port_nets.tcl w]
+  puts $target [list set input_caps $caps]
+  puts $target [list set block_delays [port_net_delays]]
+  close $target
+  puts "Port net delays at $corner written to $base.port_nets.tcl"
+  exit
+}
+
+if {$step eq "lumped"} {
+  # PORT DRIVERS INTO THE VIEW'S CAPACITANCE
+  # A chip that uses the view sees each input as its pin capacitance alone,
+  # so its driver is faster or slower than into the extracted net. The
+  # difference goes into the port net's wire delay in the view, so that the
+  # driver and the view's arcs add up to the block's own timing.
+  source $base.port_nets.tcl
+  read_sdc $::env(TFU_SDC)
+  set ::sta_preset_clear_arcs_enabled 0
+  dict for {name cap} $input_caps {
+    lassign $cap low high
+    set_load -subtract_pin_load -min $low [get_nets $name]
+    set_load -subtract_pin_load -max $high [get_nets $name]
+  }
+  set lumped_delays [port_net_delays]
+  set wires [dict create]
+  dict for {name loads} $block_delays {
+    dict for {pin edges} $loads {
+      dict for {edge extremes} $edges {
+        dict for {extreme delay} $extremes {
+          if {![dict exists $lumped_delays $name $pin $edge $extreme]} {
+            utl::error FLW 788 "$name to $pin has no $edge $extreme arrival into its view capacitance"
+          }
+          dict set wires $name $pin $edge $extreme \
+            [expr {$delay - [dict get $lumped_delays $name $pin $edge $extreme]}]
+        }
+      }
+    }
+  }
+  set target [open $base.port_wires.tcl w]
+  puts $target [list set port_wires $wires]
+  close $target
+  puts "Port net wire delays at $corner written to $base.port_wires.tcl"
   exit
 }
 
 # CONSTRAINTS
 read_sdc $::env(TFU_SDC)
 source $base.slews.sdc
+source $base.port_nets.tcl
+source $base.port_wires.tcl
 
 # The SDC times the assertion of rst_n through the reset synchronizer's
 # asynchronous clear, under a bound from the port with no clock. In a view
@@ -115,6 +209,11 @@ foreach line [split [string map [list "\\\n" ""] [read $source]] "\n"] {
 close $source
 write_sdf -digits 6 -no_timestamp $base.sdf
 
+# The wires of the input port nets take the delays of the lumped step in
+# place of their own, already derated.
+set port_wires_written 0
+set port_wires_expected [llength [concat {*}[lmap {port wire_loads} $port_wires {dict keys $wire_loads}]]]
+
 proc derate {line factors} {
   set derated ""
   while {[regexp -indices {\(([-0-9.]+)::([-0-9.]+)\)} $line triple early late]} {
@@ -166,7 +265,16 @@ proc write_cell {target lines factors} {
       set line "    (IOPATH $key [join [dict get $paths $key]])"
       dict unset paths $key
     }
-    if {[regexp {^\s*\((IOPATH|INTERCONNECT) } $line]} {
+    if {[regexp {^(\s*)\(INTERCONNECT (\S+) (\S+) } $line -> indent from to]
+        && [dict exists $::port_wires [string map {\\ ""} $from] [string map {\\ ""} $to]]} {
+      set wire [dict get $::port_wires [string map {\\ ""} $from] [string map {\\ ""} $to]]
+      set line "${indent}(INTERCONNECT $from $to"
+      foreach edge {rise fall} {
+        append line [format " (%.6f::%.6f)" [dict get $wire $edge min] [dict get $wire $edge max]]
+      }
+      append line ")"
+      incr ::port_wires_written
+    } elseif {[regexp {^\s*\((IOPATH|INTERCONNECT) } $line]} {
       set line [derate $line [expr {[string match *INTERCONNECT* $line] ? $::net_derates : $factors}]]
     }
     puts $target $line
@@ -198,6 +306,9 @@ while {[gets $source line] >= 0} {
 write_cell $target $cell_lines $factors
 close $source
 close $target
+if {$port_wires_written != $port_wires_expected} {
+  utl::error FLW 789 "$port_wires_written of $port_wires_expected input port wires found in the SDF"
+}
 read_sdf $base.derated.sdf
 report_annotated_delay -cell -net
 
@@ -205,23 +316,13 @@ report_annotated_delay -cell -net
 # write_timing_model gives each input one capacitance, the port net's
 # largest. The cells' pins have a smaller capacitance for early paths, which
 # sign-off uses for the port driver's early delay, so each input gets the
-# net's range as well. Without it the clock port's driver was 1.8 ps late
-# on early paths at SS.
-set scene [sta::cmd_scene]
+# net's range from the block step as well. Without it the clock port's
+# driver was 1.8 ps late on early paths at SS.
 set supplies {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     lappend supplies [$bterm getName]
   }
-}
-set input_caps [dict create]
-foreach port [all_inputs] {
-  set net [get_nets -quiet [get_full_name $port]]
-  if {$net eq {}} {
-    continue
-  }
-  dict set input_caps [get_full_name $port] \
-    [lmap extreme {min max} {sta::capacitance_sta_ui [$net capacitance $scene $extreme]}]
 }
 
 set view_dir $::env(TFU_HANDOFF)

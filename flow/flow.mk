@@ -146,17 +146,21 @@ flow-check-clock:
 # GDS, abstract LEF, SS and FF Liberty, the scan-inserted netlist, the
 # extracted SPEF and the constraints by mode. Each Liberty view is written in
 # sessions of its own: the first, with the port drivers, finds the slew at
-# each input port, and the second writes the view without the drivers. The
-# shift constraints are handed off whole, with the functional file in place
-# of the line that sources it.
+# each input port and the drivers' delays into the extracted port nets, the
+# second the same drivers' delays into the view's input capacitance, and the
+# third writes the view without the drivers. The shift constraints are
+# handed off whole, with the functional file in place of the line that
+# sources it.
 .PHONY: flow-handoff
 
 flow-handoff: flow-eco
 	for corner in slow fast; do \
-	  $(TFU_ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${corner}_slews \
-	    CORNERS=$$corner TFU_HANDOFF=$(TFU_HANDOFF) && \
+	  $(TFU_ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${corner}_block \
+	    CORNERS=$$corner TFU_ABSTRACT_STEP=block TFU_HANDOFF=$(TFU_HANDOFF) && \
+	  $(TFU_ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${corner}_lumped \
+	    CORNERS=$$corner TFU_ABSTRACT_STEP=lumped TFU_HANDOFF=$(TFU_HANDOFF) && \
 	  $(TFU_ECO_ORFS) run RUN_SCRIPT=$(TFU_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner TFU_ABSTRACT=1 TFU_HANDOFF=$(TFU_HANDOFF) || exit 1; \
+	    CORNERS=$$corner TFU_ABSTRACT_STEP=view TFU_ABSTRACT=1 TFU_HANDOFF=$(TFU_HANDOFF) || exit 1; \
 	done
 	cp $(TFU_FINAL)/6_final.gds $(TFU_HANDOFF)/jalousie_tfu.gds
 	cp $(TFU_FINAL)/6_final.v $(TFU_HANDOFF)/jalousie_tfu.v
