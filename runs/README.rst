@@ -356,3 +356,13 @@ layout-picture``.
      - 0
      - 4,915
      - :doc:`033-release-1.2-eco-firm`
+   * - 034
+     - d494f09
+     - views and view check on run 033's layout, with each input port wire fitted to the port driver: every port group within 0.05 ps at SS and FF, planted view fault caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`034-view-port-wires`
