@@ -340,7 +340,7 @@ among them.
        so the SDC's bound on every path from ``rst_n``, one ``clk`` period
        without clock latency, missed these. The SDC enables the clear arcs
        in timing, and the plan states the bound.
-     - sign-off timing of the ``rst_n`` bound at SS, TT and FF (run 033:
+     - sign-off timing of the ``rst_n`` bound at SS, TT and FF (run 036:
        ``rst_n`` to ``fill_ready`` +42.6 ps at SS)
    * - E12
      - The crossing table said that ``cfg_ack`` holds until acknowledged and

@@ -17,7 +17,7 @@ The repository's Makefile builds every view from a clean checkout with
 ``make views``, which also writes ``MANIFEST.txt`` with each file's size,
 SHA-256 and the commit it was built from. ``make signoff`` builds the same
 views and then signs the block off. The views go to ``build/flow/handoff/``.
-The figures below are from run 033, which built release 1.2. Release 1.1's
+The figures below are from run 036, which built release 1.2. Release 1.1's
 (run 028) and 1.0's (run 020) are in their release notes.
 
 .. list-table::
@@ -52,16 +52,15 @@ The figures below are from run 033, which built release 1.2. Release 1.1's
    * - Specification and reference model
      - the function, bit-exact, and the offset-and-weight table generator
 
-Each Liberty view is written in a session that holds only its corner, from
+Each Liberty view is written in sessions that hold only its corner, from
 the SDC without port drivers, so that no arc carries the clock port's
 driver. The slews that the drivers give at each input are measured first
 and applied. The delays carry the SDC's 5% OCV (10% on the banks), and the
 clock-to-output tables are measured on the routed block at each load of
 the table, the latest arrival in the SS view and the earliest in the FF
 view. Both views are of the ``func`` mode. Use the SS view for setup and
-the FF view for hold. The SS view's
-clock-to-output is too late for hold, and the FF view's too early for
-setup.
+the FF view for hold. The SS view's clock-to-output is too late for hold,
+and the FF view's too early for setup.
 
 .. list-table::
    :header-rows: 1
@@ -70,10 +69,10 @@ setup.
    * - View
      - Checked against
    * - GDS, SPEF, netlist
-     - sign-off's DRC, LVS, extraction and timing of the same layout (run 033)
+     - sign-off's DRC, LVS, extraction and timing of the same layout (run 036)
    * - Chain description
      - the scan shift simulation through every chain of the final netlist
-       (run 033)
+       (run 036)
    * - LEF
      - ``make check-views``: size equal to the die and 3:2, every port a pin
        on its edge and layer, supply pins on M9, obstructions on M1 to M7
@@ -86,17 +85,21 @@ setup.
 
 Each input pin of the Liberty views carries the port net's capacitance as
 a range, so that the chip's driver sees the smaller load on early paths
-as the block's own timing does. The views leave out the paths of
-``rst_n`` through the reset synchronizer's asynchronous clear, which the
-block bounds from the pin, and give ``rst_n`` only its recovery check on
-``clk``. Through the views every port group's worst setup and hold slack
-agrees with the block's own within 0.07 ps at FF, and within 0.11 ps at SS
-but for two input groups: ``fill_*`` setup reads 117.85 ps through the slow
-view against 120.44 ps in the block, and ``bus_in_*`` setup 2.19 ps against
-5.96 ps (run 033). Their worst ports drive nets of up to 17.6 fF inside the
-block, to hold buffers ahead of the input buffers, and one pin capacitance
-does not give the chip's driver its delay into such a net. The views are
-pessimistic there, and the item is open.
+as the block's own timing does. Some input port nets are long, up to
+19.4 fF to hold buffers ahead of the input buffers, and a driver into such
+a net is not timed as into one capacitance. Each input's wire delay in the
+views is therefore the block's delay from the SDC's driver
+(``BUFx2_ASAP7_75t_R``) through the extracted net, less that driver's
+delay into the pin capacitance. With that driver the views add up to the
+block's own timing. How far they stray with another driver was not
+measured, so drive the inputs as the SDC does or time the block flat with
+its SPEF where an input path is tight.
+
+The views leave out the paths of ``rst_n`` through the reset
+synchronizer's asynchronous clear, which the block bounds from the pin,
+and give ``rst_n`` only its recovery check on ``clk``. Through the views
+every port group's worst setup and hold slack agrees with the block's own
+within 0.05 ps at SS and 0.01 ps at FF (run 036).
 
 The banks have only a typical timing view. Timing at SS and FF takes them 10%
 slower, and each figure that rests on them is an estimate.
@@ -216,7 +219,7 @@ The views assume that each clock arrives at its pin with no source
 latency. The insertion delay from the pin to the registers is inside the
 views' arcs, so the chip's tree balances the pin against its own
 registers by these figures. Each clock pin drives one ``BUFx24`` beside it,
-which drives the block's tree (run 033, mean over the 3,549 registers and
+which drives the block's tree (run 036, mean over the 3,549 registers and
 8 banks on ``clk`` and the 120 registers on ``hclk``):
 
 .. list-table::
@@ -248,7 +251,7 @@ which drives the block's tree (run 033, mean over the 3,549 registers and
      - 4.0 ps
 
 The block keeps hold margin for the chip's flat timing, where hold inside a
-block reads a few picoseconds worse than the block alone. In run 033 the
+block reads a few picoseconds worse than the block alone. In run 036 the
 worst hold slack was +25.3, +19.4 and +14.0 ps at SS, TT and FF in both
 modes, and the worst output hold slack +74.6, +52.6 and +37.0 ps.
 
@@ -308,11 +311,11 @@ Power
   wide, with a VDD and a VSS stripe every 10.8 um across the core. The
   chip's grid connects to them from above. M8 and M9 carry no signals.
 * The static IR drop inside the block is held to 3% per rail, measured from
-  the M9 pins with each bank at 2.5 mW. In run 033 it was 2.58% on VDD and
+  the M9 pins with each bank at 2.5 mW. In run 036 it was 2.58% on VDD and
   1.71% on VSS (estimates, from the banks' typical-only model), so the
   chip's grid above the M9 pins may drop at most 0.42% on VDD and 1.29% on
   VSS, since the drops add.
-* Power on the bench's sustained workload is 69.4 mW at TT (run 033). It is
+* Power on the bench's sustained workload is 69.4 mW at TT (run 036). It is
   an estimate, because the banks' power comes from their typical-only
   model.
 * Signals use M1 to M7 only.
@@ -353,14 +356,12 @@ list, and the scan shift simulation checks both against that netlist.
 Status
 ------
 
-This repository builds release 1.2, which is not signed off yet: run 033,
-``make signoff`` at commit 01e5abd on a resumed clean clone, failed only on
-the planted view fault, which the view check's own failure on two input
-groups at SS hides. It is listed in ``signoff/pending``. The released
-hand-off is release 1.1, built in run 028 at commit c4b74a8, with the
-integration notes of that commit. Release 1.0 was built from commit f8bdfd1
-in run 020. Each release note lists what was not run and the known
-weaknesses.
+This repository builds release 1.2, which is signed off: run 036, ``make
+signoff`` at commit fd796d9 on a clean clone, gave SIGNOFF PASS, and
+every one of the project's own checks passed. The hand-off views are
+those of that build. Release 1.1 was built in run 028 at commit c4b74a8,
+and release 1.0 from commit f8bdfd1 in run 020. Each release note lists
+what was not run and the known weaknesses.
 
 Release 1.2
 -----------

@@ -2,15 +2,11 @@ Jalousie-TFU release 1.2
 ========================
 
 Release 1.2 closes two faults of release 1.1, one in the RTL and one in the
-constraints, and is built by a new run from RTL. Its latest build is run
-033, ``make signoff`` at commit 01e5abd in the clean clone of run 032,
-resumed at the ECO stage. It is not signed off. Sign-off gave SIGNOFF FAIL
-with 28 checks passing and one failing: the faults check could not judge
-the planted late clock-to-output, because the project's view check fails on
-the clean layout, where two input groups read 2.58 and 3.77 ps more
-pessimistic through the SS view than in the block. The item stands in
-``signoff/pending`` with its figures, and the released hand-off is still
-release 1.1 until this one signs off.
+constraints, and is built by a new run from RTL. It is built from commit
+fd796d9 in run 036, ``make signoff`` on a clean clone from an empty build
+folder, which gave SIGNOFF PASS with every one of the project's own checks
+passing. ``make views`` and ``signoff run --release`` passed on run 035's
+build of the same commit, whose layout is the same.
 
 What changed and why
 --------------------
@@ -61,14 +57,22 @@ Five flow changes came with the new run.
   its buffer get a leaf buffer of their own. A leaf wire cannot cross a
   bank below M5, and two rotate select registers clocked across two banks
   read 60.049 ps of clock-pin slew at TT in run 031, against sign-off's
-  60 ps. In run 033 the worst was 28.4 ps.
+  60 ps. In run 036 the worst was 28.4 ps.
 * The ECO stage legalizes a cell that it sized even when it is FIRM, as the
   through-bus registers are. In run 032 a sized bus register overlapped a
   new hold buffer, and the stage stopped after routing.
 
-The Liberty views are written with OpenSTA's preset and clear arcs off, so
-that ``rst_n`` keeps only its recovery check on ``clk``. With the arcs on,
-run 031's views carried an ``rst_n`` check on ``hclk``.
+Two changes came to the Liberty views.
+
+* They are written with OpenSTA's preset and clear arcs off, so that
+  ``rst_n`` keeps only its recovery check on ``clk``. With the arcs on, run
+  031's views carried an ``rst_n`` check on ``hclk``.
+* Each input port net's wire delay is the block's delay from the SDC's
+  port driver through the extracted net, less the same driver's delay into
+  the view's pin capacitance. Some through-bus and fill inputs drive up to
+  19.4 fF to hold buffers ahead of their input buffers, and with the wire
+  delay of an ideal port run 033's SS view read ``bus_in_*`` setup 3.77 ps
+  and ``fill_*`` setup 2.58 ps more pessimistic than the block (run 034).
 
 For the chip, as the integration notes' section on release 1.2 says, the
 ports, pins, pin order, outline and supply mesh are as before. The
@@ -83,25 +87,22 @@ Contents
 abstract LEF, SS and FF Liberty, the scan-inserted netlist with its chain
 description, SPEF, the SDC for ``func`` and ``shift``, the specification and
 the reference model, and ``MANIFEST.txt`` with each file's size, SHA-256 and
-the commit. Nothing in it is committed. ``make signoff`` built the views
-in run 033, and ``make views`` was not run.
+the commit. Nothing in it is committed. Run 036 built the views in its
+``make signoff``, and ``make views`` collected them on run 035's build.
 
 Sign-off
 --------
 
-``make signoff`` in run 033 ended with::
+``make signoff`` in run 036 ended with::
 
-   PASS  clocks       16 of 16 items passed, 623 s
-   ERROR faults       10 of 11 items passed, 665 s
-         error late_result_view: the command fails without the fault: [ERROR FLW-0781] 2 view timing checks failed at slow
-   SIGNOFF FAIL jalousie_tfu (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS  slack        42 of 42 items passed, 98 s
+   PASS  clocks       16 of 16 items passed, 379 s
+   PASS  faults       11 of 11 items passed, 665 s
+   SIGNOFF PASS jalousie_tfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The view check fails on two input groups at SS: ``fill_*`` setup reads
-117.85 ps through the slow view against 120.44 ps in the block, and
-``bus_in_*`` setup 2.19 ps against 5.96 ps. The worst ports drive long nets
-inside the block to hold buffers ahead of their input buffers, and the
-view's one pin capacitance does not give the port driver its delay into
-the extracted net. ``signoff run --release`` was not run.
+Through the views every port group's worst setup and hold slack agrees
+with the block's own within 0.05 ps at SS and 0.01 ps at FF, and the
+planted late clock-to-output of the result port fails the view check.
 
 Figures
 -------
@@ -111,7 +112,7 @@ Figures
 
    * - Figure
      - Release 1.1 (run 028)
-     - Release 1.2 (run 033)
+     - Release 1.2 (run 036)
    * - Setup slack at SS, ``func``
      - +13.6 ps (estimate)
      - +6.0 ps, the ``bus_in_data[244]`` input path
@@ -149,31 +150,33 @@ Figures
 What was run
 ------------
 
-* Run 033: ``make signoff`` at commit 01e5abd in the clean clone of run
-  032 (commit 45a13aa, built from an empty build folder beside the
-  project), on 8 pinned threads. The flow's stages up to the final layout
-  were kept, since none of their inputs had changed. The ECO stage, the
+* Run 036: ``make signoff`` at commit fd796d9 on a clean clone with an
+  empty build folder, on 8 pinned threads: the flow, the ECO stage, the
   hold touch-up, the views, every sign-off check at SS, TT and FF in both
-  modes with the eleven planted faults, and the project's own checks ran
-  again: the scan shift simulation, the four-state reset simulation, the
-  reset-edge bench, the gate-rule check, the floorplan and scan checks,
-  the clock-tree check at SS, TT and FF, and the view check.
-* Run 032, which stopped in the ECO stage, and run 031, one ``make
-  signoff`` on a clean clone of commit c7f92f0, which failed on the
-  clock-pin slew and on the views' ``rst_n`` arcs.
-* Run 030, one ``make signoff`` on a clean clone of commit 79ef120, before
-  the preset and clear arcs, the M3 clock estimate and the hold touch-up.
+  modes with the eleven planted faults, and the project's own checks (the
+  scan shift simulation, the four-state reset simulation, the reset-edge
+  bench, the gate-rule check, the floorplan and scan checks, the clock-tree
+  check at SS, TT and FF, and the view check).
+* Run 035, the same at commit d494f09, which failed only because
+  ``signoff/pending`` still listed the view check: every check and planted
+  fault passed, and sign-off asks for a row that nothing fails under to be
+  removed. Its clone was then brought to fd796d9 and ``make signoff`` run
+  again with the flow's stages kept, which gave SIGNOFF PASS, and then
+  ``make views`` and ``signoff run signoff/jalousie_tfu.toml --release``,
+  which passed.
+* Run 034, the views and the view check on run 033's layout, with the port
+  wires fitted to the port driver, and the planted view fault on a copy.
+* Runs 030 to 033, the earlier builds of this release, none of them signed
+  off. Their run records give what failed in each.
 * The reset-edge bench on release 1.1's RTL, on the RTL of d2e1f61 and on
   the planted faults, and the count of timed endpoints by mode on run 030's
   layout.
 * CI's command (``.ci/run``, with an empty home) on clean clones of
-  commits c7f92f0 and 45a13aa, and on the commit that records run 033.
+  commits c7f92f0, 45a13aa and 571d2d5, and on the commit that records run
+  036.
 
 What was not run
 ----------------
-
-* No run from an empty build folder was made at commit 01e5abd. A clean
-  clone of it was started and stopped in its flow.
 
 * The block was not timed flat inside a chip.
 * The banks have only a typical timing and power model. Bank paths, power
@@ -190,12 +193,11 @@ What was not run
 Known weaknesses
 ----------------
 
-* Open: the view check on two input groups at SS, and with it the planted
-  view fault. Both are in ``signoff/pending``.
 * Input buffers are not kept beside their pins, and the hold buffers of
-  the through-bus inputs sit on the port nets ahead of them. In run 033,
+  the through-bus inputs sit on the port nets ahead of them. In run 036,
   217 input port nets span more than 15 um. The worst setup path at SS
-  (+6.0 ps) has seven hold buffers in series.
+  (+6.0 ps) has seven hold buffers in series. The views fit these nets'
+  wire delays to the SDC's port driver, and other drivers were not tried.
 * The registered reset samples the asynchronous assertion in one flop that
   fans out to the counters, the snapshot and the handshake, with no second
   synchronizer stage. Its output has the rest of the cycle to settle.

@@ -8,8 +8,8 @@ from run 006 on), area is the standard-cell area in um2 without the banks. A
 dash means the stage did not produce the figure. Runs from 006 on that
 reached GDS give sign-off's own figures. ``signoff.csv`` holds those of the
 last recorded sign-off of each configuration, written by ``signoff run
---record`` (run 033 for ``jalousie_tfu``, run 028 for the counters_reset
-ECO), ``layout.png`` is run 033's final layout and
+--record`` (run 036 for ``jalousie_tfu``, run 028 for the counters_reset
+ECO), ``layout.png`` is run 036's final layout and
 ``layout_counters_reset.png`` release 1.1's, drawn by ``make
 layout-picture``.
 
@@ -366,3 +366,23 @@ layout-picture``.
      - -
      - -
      - :doc:`034-view-port-wires`
+   * - 035
+     - d494f09
+     - clean make signoff: every check and own check passed, views within 0.05 ps, SIGNOFF FAIL only on the pending row for the view fault, which nothing failed under; resumed at fd796d9 with the rows removed: SIGNOFF PASS
+     - +6.0
+     - 0.0
+     - +14.0
+     - 0
+     - 0
+     - 4,915
+     - :doc:`035-release-1.2-stale-pending`
+   * - 036
+     - fd796d9
+     - clean make signoff: SIGNOFF PASS, every own check passed; release 1.2
+     - +6.0
+     - 0.0
+     - +14.0
+     - 0
+     - 0
+     - 4,915
+     - :doc:`036-release-1.2-signoff-pass`

@@ -12,31 +12,18 @@ at 2 ns.
 
 ![Final layout by unit](runs/layout.png)
 
-The picture is the final layout of run 033, drawn by `make
+The picture is the final layout of run 036, drawn by `make
 layout-picture`: the standard cells coloured by unit, the clock tree and
 repair buffers in light grey, and the eight banks outlined at the east edge,
 with the through-bus strips above and below them. Fill, taps, supply and
 routing are not drawn.
 
-**Release 1.2 is not signed off.** Run 033, `make signoff` at commit
-01e5abd, gave SIGNOFF FAIL with 28 checks passing and one failing, listed in
-`signoff/pending`. The faults check could not judge the planted late
-clock-to-output, because the project's view check fails on the clean
-layout: at SS two input groups read more pessimistic through the slow
-Liberty view than in the block (`fill_*` setup 117.85 ps against
-120.44 ps, `bus_in_*` setup 2.19 ps against 5.96 ps). Their worst ports
-drive long nets inside the block to hold buffers, which one pin capacitance
-in the view does not model to 1 ps.
-
-Run 033 resumed the build of run 032, a clean clone of commit 45a13aa,
-after one commit that changed only the ECO stage, so the flow's stages up to
-the final layout were not run again. Slack, clocks, equivalence, crossings,
-routing, DRC, LVS, IR drop, the bench on RTL and netlists, coverage and
-mutants passed, and so did the project's other checks. The clock-pin slew
-and the `rst_n` arcs of the views, open after run 031, are closed.
-`signoff run --release` and `make views` were not run, and no run from an
-empty build folder was made at this commit. The released hand-off is still
-release 1.1.
+**Release 1.2 is built from commit fd796d9 and signed off** (run 036):
+`make signoff` on a clean clone, from an empty build folder, gave SIGNOFF
+PASS with every check passing, and every one of the project's own checks
+passed. `make views` and `signoff run --release` then passed on run 035's
+build of the same commit, which has the same layout (run 035 resumed).
+`signoff/pending` is empty.
 
 Release 1.2 closes two faults of release 1.1:
 
@@ -63,7 +50,9 @@ registers on the other side of a bank from their clock leaf buffer get a
 leaf buffer of their own (run 032); and the ECO stage legalizes a sized
 FIRM cell (run 032). The SDC also times the paths from `rst_n` through the
 reset synchronizer's asynchronous clear, and the Liberty views leave those
-paths out. The release note, Jalousie-TFU release 1.2, lists what
+paths out. Each input's wire delay in the Liberty views is fitted so that
+the SDC's port driver into the view's pin capacitance adds up to the
+block's own timing into the extracted net (run 034). The release note, Jalousie-TFU release 1.2, lists what
 changed, what was run and what was not, and the known weaknesses.
 
 **Release 1.1 is built from commit c4b74a8** (run 028): release 1.0 with the
@@ -95,8 +84,8 @@ design is neither padded to the estimate nor cut in function.
 
 ## Targets and results
 
-Figures are from run 033, `make signoff` at commit 01e5abd on run 032's
-clean clone, resumed at the ECO stage.
+Figures are from run 036, `make signoff` at commit fd796d9 on a clean
+clone.
 Release 1.1's (run 028) and 1.0's (run 020) are in their release notes.
 `func` timing is with 5% OCV, 28 ps of setup and 8 ps of hold uncertainty on
 `clk`. Paths through the banks, the power and the IR drop rest on the banks'
@@ -104,32 +93,32 @@ typical-only model and are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, single-level | 2.0 clocks per sample at most | 2.0 | 033, bench workload | met |
-| Throughput, blended | 4.0 clocks per sample at most | 4.0 | 033, bench workload | met |
-| Latency, single-level | 16 cycles at most | 13 | 033, bench workload | met |
-| Latency, blended | 20 cycles at most | 15 | 033, bench workload | met |
-| Through-bus latency | exactly 2 cycles | 2 | 033, bench workload | met |
-| Counters across a compute reset | interface specification | every read checked across 809 compute resets in the counters_reset run, and at the assertion edge in the reset-edge bench (32 trials, 1,540 fabric copies) | 033, bench and reset-edge | met |
-| Compute clock, setup at SS | 943 ps, slack not negative | +6.0 ps (`func`, `bus_in_data[244]` to its register) | 033 | met |
-| Hold | not negative at SS, TT and FF; the block keeps +6 ps for the chip | +25.3, +19.4 and +14.0 ps, both modes; output hold +74.6, +52.6 and +37.0 ps | 033 | met |
-| Fabric clock | 2 ns, asynchronous to `clk` | timed in both modes, crossings bounded, the release synchronizer among them | 033 | met |
-| Scan shift | 10 ns in its own mode | `shift` timed at SS, TT and FF with every chain link and chain end (3,667 of 3,667 scan inputs, against 804 with release 1.1's SDC, run 030); shift simulation through all 17 chains passes | 033 | met |
-| Port budgets | request and result 40%, fill 50%, through-bus 55%, AHB 45% | all ports within budget, counted from the mean clock arrival | 033 | met |
-| Port-register skew (sign-off) | within 47.15 ps of the mean | 30.9, 34.6 and 36.3 ps at SS, TT and FF | 033 | met |
-| Clock-pin slew at TT (sign-off) | 60 ps at most | 28.4 ps (`u_texel_buffer.fill_block[1]`) | 033 | met |
-| Global skew (specification) | 70 ps at most | 66.4, 66.2 and 65.2 ps at SS, TT and FF | 033, clock-tree check | met |
-| Mean insertion delay (specification) | 282-338, 200-256 and 154-210 ps | 311.1, 236.6 and 195.0 ps | 033, clock-tree check | met |
-| Starting utilization | 54% | 53.95% (within 0.5 points) | 033, final-layout check | met |
-| Outline | die 3:2, long side horizontal; 13,450 to 13,600 um2 | die 142.560 x 95.040 um (1.500), 13,549 um2 | 033 | met, frozen |
-| Pin sides | bus in north and out south, request, result and AHB west, fill east | as specified | 033, final-layout check | met |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal net above M7, no supply above M9 | 033 | met |
-| Static IR drop | 3% per rail, banks at 2.5 mW | 2.58% VDD, 1.71% VSS (estimate) | 033 | met |
-| SLVT share | 35% of cells at most | 11.6% (4,179 of 36,091) | 033, final-layout check | met |
-| DRC, LVS | no error beyond a stock block's | no marker outside the stock rule classes; LVS clean | 033 | met |
-| Cells | planned 72,000, synthesized cells at most 1.5 times that | 29,213 synthesized, 27,273 logic cells without buffers and ties, 36,091 placed | 033 | met |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 033 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is caught by `make gate-rule` | 033 | met |
-| Hand-off views | port slacks through each Liberty view within 1 ps of the block's | at FF every port group within 0.07 ps; at SS all but two input groups, `fill_*` setup 117.85 ps through the view against 120.44 ps and `bus_in_*` setup 2.19 ps against 5.96 ps | 033, view check | not met (pending) |
+| Throughput, single-level | 2.0 clocks per sample at most | 2.0 | 036, bench workload | met |
+| Throughput, blended | 4.0 clocks per sample at most | 4.0 | 036, bench workload | met |
+| Latency, single-level | 16 cycles at most | 13 | 036, bench workload | met |
+| Latency, blended | 20 cycles at most | 15 | 036, bench workload | met |
+| Through-bus latency | exactly 2 cycles | 2 | 036, bench workload | met |
+| Counters across a compute reset | interface specification | every read checked across 809 compute resets in the counters_reset run, and at the assertion edge in the reset-edge bench (32 trials, 1,540 fabric copies) | 036, bench and reset-edge | met |
+| Compute clock, setup at SS | 943 ps, slack not negative | +6.0 ps (`func`, `bus_in_data[244]` to its register) | 036 | met |
+| Hold | not negative at SS, TT and FF; the block keeps +6 ps for the chip | +25.3, +19.4 and +14.0 ps, both modes; output hold +74.6, +52.6 and +37.0 ps | 036 | met |
+| Fabric clock | 2 ns, asynchronous to `clk` | timed in both modes, crossings bounded, the release synchronizer among them | 036 | met |
+| Scan shift | 10 ns in its own mode | `shift` timed at SS, TT and FF with every chain link and chain end (3,667 of 3,667 scan inputs, against 804 with release 1.1's SDC, run 030); shift simulation through all 17 chains passes | 036 | met |
+| Port budgets | request and result 40%, fill 50%, through-bus 55%, AHB 45% | all ports within budget, counted from the mean clock arrival | 036 | met |
+| Port-register skew (sign-off) | within 47.15 ps of the mean | 30.9, 34.6 and 36.3 ps at SS, TT and FF | 036 | met |
+| Clock-pin slew at TT (sign-off) | 60 ps at most | 28.4 ps (`u_texel_buffer.fill_block[1]`) | 036 | met |
+| Global skew (specification) | 70 ps at most | 66.4, 66.2 and 65.2 ps at SS, TT and FF | 036, clock-tree check | met |
+| Mean insertion delay (specification) | 282-338, 200-256 and 154-210 ps | 311.1, 236.6 and 195.0 ps | 036, clock-tree check | met |
+| Starting utilization | 54% | 53.95% (within 0.5 points) | 036, final-layout check | met |
+| Outline | die 3:2, long side horizontal; 13,450 to 13,600 um2 | die 142.560 x 95.040 um (1.500), 13,549 um2 | 036 | met, frozen |
+| Pin sides | bus in north and out south, request, result and AHB west, fill east | as specified | 036, final-layout check | met |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal net above M7, no supply above M9 | 036 | met |
+| Static IR drop | 3% per rail, banks at 2.5 mW | 2.58% VDD, 1.71% VSS (estimate) | 036 | met |
+| SLVT share | 35% of cells at most | 11.6% (4,179 of 36,091) | 036, final-layout check | met |
+| DRC, LVS | no error beyond a stock block's | no marker outside the stock rule classes; LVS clean | 036 | met |
+| Cells | planned 72,000, synthesized cells at most 1.5 times that | 29,213 synthesized, 27,273 logic cells without buffers and ties, 36,091 placed | 036 | met |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | 036 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20; the survivor is caught by `make gate-rule` | 036 | met |
+| Hand-off views | port slacks through each Liberty view within 1 ps of the block's | every port group within 0.05 ps at SS and 0.01 ps at FF | 036, view check | met |
 
 ## Running it
 
@@ -181,7 +170,7 @@ project's own checks:
   slacks in a wrapper against the block's own on the final SPEF, within
   1 ps
 
-It fails if any part fails. In run 031 the build and sign-off took 105 minutes on 8 cores from an empty build folder, and the project's checks 9 more. The sign-off configuration plants
+It fails if any part fails. In run 036 the build and sign-off took 162 minutes on 8 cores from an empty build folder, with another run beside it for part of the time. The sign-off configuration plants
 eleven faults of the project's own, and each run of `make signoff` shows whether
 they are caught: two chain links swapped in the final netlist, the fill
 flag's reset removed, the level gate held open, a clock leaf buffer resized
@@ -255,33 +244,19 @@ Notes on the checks:
 
 ## What is open
 
-- The view check (`make check-views`) and, through it, the planted fault
-  `late_result_view` (run 033). At SS the slow view reads `fill_*` input
-  setup 2.58 ps and `bus_in_*` input setup 3.77 ps more pessimistic than the
-  block. The worst ports drive long nets inside the block to hold buffers
-  that the repairs placed away from the full bus strip (`bus_in_data[244]`:
-  17.6 fF to the first of five hold buffers ahead of its input buffer), and
-  the view's single pin capacitance does not give the port driver the delay
-  that it has into the extracted net. Keeping hold buffers off the port
-  nets does not shorten them: tried on run 033's placement up to global
-  route, it left 246 input port nets spanning more than 15 um, against 217
-  without it. The next change is in the views, which are to give each
-  input the driver's effective capacitance and the wire delay that the
-  block times with the driver.
-- A run from an empty build folder at the commit that closes this, then
-  `make views` and `signoff run --release`.
 - The banks have no built-in memory test and are in no scan chain.
 
 ## Known weaknesses
 
-- The setup slack at SS is +6.0 ps (run 033), on the path from
+- The setup slack at SS is +6.0 ps (run 036), on the path from
   `bus_in_data[244]` through seven hold buffers in series to its register.
   The bank read paths rest on the banks' typical-only model, and their
   slack is an estimate.
 - Input buffers are not kept beside their pins, and the repairs put hold
   buffers for the through-bus inputs on the port nets ahead of them. In run
-  033, 217 input port nets span more than 15 um. The chip's driver then
-  sees a long net, which the Liberty views model as one capacitance.
+  036, 217 input port nets span more than 15 um, up to 19.4 fF. The Liberty
+  views fit those nets' wire delays to the SDC's port driver, and how far
+  they stray with another driver was not measured.
 - The ECO stage routes the whole block again after a change, which moved
   clock leaf wires and took up to 23.5 ps of hold from one scan link in run
   030. The hold touch-up mends what is left under 14 ps, but it times only
