@@ -5,8 +5,7 @@ Release 1.2 closes two faults of release 1.1, one in the RTL and one in the
 constraints, and is built by a new run from RTL. It is built from commit
 fd796d9 in run 036, ``make signoff`` on a clean clone from an empty build
 folder, which gave SIGNOFF PASS with every one of the project's own checks
-passing. ``make views`` and ``signoff run --release`` passed on run 035's
-build of the same commit, whose layout is the same.
+passing, and ``signoff run --release`` passed on the same build.
 
 What changed and why
 --------------------
@@ -156,7 +155,8 @@ What was run
   modes with the eleven planted faults, and the project's own checks (the
   scan shift simulation, the four-state reset simulation, the reset-edge
   bench, the gate-rule check, the floorplan and scan checks, the clock-tree
-  check at SS, TT and FF, and the view check).
+  check at SS, TT and FF, and the view check), then ``signoff run
+  signoff/jalousie_tfu.toml --release`` on the same build.
 * Run 035, the same at commit d494f09, which failed only because
   ``signoff/pending`` still listed the view check: every check and planted
   fault passed, and sign-off asks for a row that nothing fails under to be

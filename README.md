@@ -21,8 +21,7 @@ routing are not drawn.
 **Release 1.2 is built from commit fd796d9 and signed off** (run 036):
 `make signoff` on a clean clone, from an empty build folder, gave SIGNOFF
 PASS with every check passing, and every one of the project's own checks
-passed. `make views` and `signoff run --release` then passed on run 035's
-build of the same commit, which has the same layout (run 035 resumed).
+passed, and `signoff run --release` passed on the same build.
 `signoff/pending` is empty.
 
 Release 1.2 closes two faults of release 1.1:
