@@ -5,7 +5,8 @@ Release 1.2 closes two faults of release 1.1, one in the RTL and one in the
 constraints, and is built by a new run from RTL. It is built from commit
 fd796d9 in run 036, ``make signoff`` on a clean clone from an empty build
 folder, which gave SIGNOFF PASS with every one of the project's own checks
-passing, and ``signoff run --release`` passed on the same build.
+passing. ``signoff run --release`` passed on the same build, and ``make
+views`` collected the hand-off from it.
 
 What changed and why
 --------------------
@@ -86,8 +87,8 @@ Contents
 abstract LEF, SS and FF Liberty, the scan-inserted netlist with its chain
 description, SPEF, the SDC for ``func`` and ``shift``, the specification and
 the reference model, and ``MANIFEST.txt`` with each file's size, SHA-256 and
-the commit. Nothing in it is committed. Run 036 built the views in its
-``make signoff``, and ``make views`` collected them on run 035's build.
+the commit. Nothing in it is committed. ``make views`` collected the
+release's views on run 036's build (22 files at fd796d9).
 
 Sign-off
 --------
@@ -156,7 +157,8 @@ What was run
   scan shift simulation, the four-state reset simulation, the reset-edge
   bench, the gate-rule check, the floorplan and scan checks, the clock-tree
   check at SS, TT and FF, and the view check), then ``signoff run
-  signoff/jalousie_tfu.toml --release`` on the same build.
+  signoff/jalousie_tfu.toml --release`` and ``make views`` on the same
+  build.
 * Run 035, the same at commit d494f09, which failed only because
   ``signoff/pending`` still listed the view check: every check and planted
   fault passed, and sign-off asks for a row that nothing fails under to be

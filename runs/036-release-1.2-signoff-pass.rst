@@ -29,6 +29,9 @@ and scan checks, the clock-tree check at SS, TT and FF, and the view check::
    PASS  faults       11 of 11 items passed, 604 s
    SIGNOFF PASS jalousie_tfu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+``make views`` then wrote the hand-off with its manifest (22 files at
+fd796d9).
+
 The final layout is the same as run 033's and run 035's (the DEF, the netlist
 and the SPEF equal run 035's, bar the SPEF's date line), and
 so are its figures. The setup slack at SS is +6.0 ps on the path from

@@ -378,7 +378,7 @@ layout-picture``.
      - :doc:`035-release-1.2-stale-pending`
    * - 036
      - fd796d9
-     - clean make signoff: SIGNOFF PASS, every own check passed; release 1.2
+     - clean make signoff: SIGNOFF PASS, every own check passed, then signoff run --release and make views; release 1.2
      - +6.0
      - 0.0
      - +14.0

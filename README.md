@@ -21,7 +21,8 @@ routing are not drawn.
 **Release 1.2 is built from commit fd796d9 and signed off** (run 036):
 `make signoff` on a clean clone, from an empty build folder, gave SIGNOFF
 PASS with every check passing, and every one of the project's own checks
-passed, and `signoff run --release` passed on the same build.
+passed. `signoff run --release` then passed on the same build, and `make
+views` collected the hand-off views from it.
 `signoff/pending` is empty.
 
 Release 1.2 closes two faults of release 1.1:
